@@ -1,0 +1,145 @@
+.. ===========================================================================
+.. interface.rst    Ports, registers and transfer rules of dabchick_enc
+.. ===========================================================================
+
+======================
+Dabchick-ENC Interface
+======================
+
+1. Ports
+========
+
+The macro has the ports below. Budgets count from the mean clock arrival
+at the port registers. Every west pin has its east partner at the same
+offset and layer, and every other port is on the north edge.
+
+=========================  =====  ====  =======  ========  =====================================
+Port                       Dir    Bits  Edge     Clock     Budget
+=========================  =====  ====  =======  ========  =====================================
+``west_pix_valid``         in     1     west     clk       4.2 ns input
+``west_pix_data``          in     28    west     clk       4.2 ns input
+``west_code_valid``        in     1     west     clk       4.2 ns input
+``west_code_data``         in     32    west     clk       4.2 ns input
+``east_pix_valid``         out    1     east     clk       5.1 ns output
+``east_pix_data``          out    28    east     clk       5.1 ns output
+``east_code_valid``        out    1     east     clk       5.1 ns output
+``east_code_data``         out    32    east     clk       5.1 ns output
+``reg_req``                in     1     north    cfg_clk   8 ns input
+``reg_we``                 in     1     north    cfg_clk   8 ns input
+``reg_addr``               in     8     north    cfg_clk   8 ns input
+``reg_wdata``              in     32    north    cfg_clk   8 ns input
+``reg_ack``                out    1     north    cfg_clk   8 ns output
+``reg_rdata``              out    32    north    cfg_clk   8 ns output
+``flag_tile_free``         out    1     north    clk       4.7 ns output
+``flag_error``             out    1     north    clk       4.7 ns output
+``mbist_en``               in     1     north    clk       4.2 ns input
+``mbist_sel``              in     3     north    clk       4.2 ns input
+``mbist_addr``             in     10    north    clk       4.2 ns input
+``mbist_wen``              in     1     north    clk       4.2 ns input
+``mbist_ren``              in     1     north    clk       4.2 ns input
+``mbist_wdata``            in     64    north    clk       4.2 ns input
+``mbist_rdata``            out    64    north    clk       5.1 ns output
+``mbist_rvalid``           out    1     north    clk       5.1 ns output
+``scan_in``                in     8     north    both      10 ns input, shift mode
+``scan_out``               out    8     north    both      10 ns output, shift mode
+``scan_en``                in     1     north    static    case analysis
+``test_mode``              in     1     north    static    case analysis
+``clk``                    in     1     north
+``cfg_clk``                in     1     north
+``rst_n``                  in     1     north    clk       asynchronous, synchronized inside
+``cfg_rst_n``              in     1     north    cfg_clk   asynchronous, synchronized inside
+=========================  =====  ====  =======  ========  =====================================
+
+Every output is driven by a register. ``scan_in[6:0]`` and ``scan_out[6:0]``
+carry the seven chains on ``clk``, and ``scan_in[7]`` and ``scan_out[7]``
+the chain on ``cfg_clk``.
+
+2. Register port
+================
+
+2.1 Transfers
+-------------
+
+A transfer is accepted at a rising ``cfg_clk`` edge that samples
+``reg_req`` high while ``reg_ack`` is low and the configuration domain is
+out of reset. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are sampled at the
+same edge. ``reg_ack`` is then high for exactly one cycle, and
+``reg_rdata`` holds the read value while ``reg_ack`` is high. A write
+takes effect at the accepting edge. ``reg_rdata`` is 0 while
+``reg_ack`` is high after a write.
+
+An edge at which ``reg_ack`` is high accepts nothing, so a request held
+high gives one transfer every two cycles. ``reg_ack`` stays low while
+the configuration domain is in reset, and a request that is held through
+a configuration reset is accepted once the domain leaves reset.
+
+2.2 Registers
+-------------
+
+Addresses are register indices. Reads of unlisted addresses return 0,
+and writes to them or to read-only registers are acknowledged and have
+no effect. Only writes to writable registers start a settings copy.
+
+=======  ============  ======  ============  =====================================================
+Addr     Name          Access  Reset         Fields
+=======  ============  ======  ============  =====================================================
+0x00     CTRL          RW      0x0000_0000   [0] ENABLE, [1] CLEAR_ERROR
+0x01     INSTANCE_ID   RW      0x0000_0000   [1:0] ID
+0x02     PASSES        RW      0x0000_0000   [1:0] UPGRADE, [6:4] PASS1_BITS, [10:8] PASS2_BITS
+0x03     QUANT_Y       RW      0x0000_0000   [3s+2:3s] quantizer of subband s, s = 0 to 9
+0x04     QUANT_CO      RW      0x0000_0000   as QUANT_Y, for Co
+0x05     QUANT_CG      RW      0x0000_0000   as QUANT_Y, for Cg
+0x06     STATUS        RO                    [0] PENDING
+0x07     VERSION       RO      0xDAB0_0100   design version
+=======  ============  ======  ============  =====================================================
+
+Bits outside the listed fields read as 0. Field values above their range
+are stored as the largest legal value: UPGRADE 3 is stored as 2, and a
+quantizer or a bit count of 7 as 6. A read returns the stored value.
+
+PENDING reads 1 from the acknowledge of a write to a writable register
+until the settings copy that includes it is complete.
+
+3. Flags
+========
+
+=================  ==================================================================
+Flag               High when
+=================  ==================================================================
+flag_tile_free     the instance is enabled, has completed a copy since the last core
+                   reset, is idle, is out of reset and ``mbist_en`` is low
+flag_error         an error of the specification's section 3.2 occurred since the
+                   last core reset or error clear
+=================  ==================================================================
+
+4. Requests that meet
+=====================
+
+Where two requests meet on one resource, the outcome is as the table
+states.
+
+=====================================================  ==========================================================
+Case                                                   Outcome
+=====================================================  ==========================================================
+Register write during a settings copy                  The copy takes the values held before the write, and a
+                                                       second copy follows with the new ones.
+Register write during a tile                           The register file changes at once, and the core takes
+                                                       the values by a copy after the tile ends.
+Start pixel while a tile is in progress                Refused, passed on, E1.
+Start pixel while ``mbist_en`` is high                 Refused, passed on, E2.
+``mbist_en`` rises during a tile                       The tile completes. Accesses are dropped with E6.
+Start pixel at the edge that samples ``mbist_en``      Refused, E2.
+high
+Core reset during traffic                              Both chains pass every word unchanged. The tile in
+                                                       progress is abandoned and no word is inserted from the
+                                                       edge described in the specification's section 2.2.
+Configuration reset during traffic                     Register file restored to defaults, ``reg_ack`` low, the
+                                                       core keeps its settings and its tile.
+Configuration reset during a settings copy             The shadow holds either the complete values loaded
+                                                       before the reset or the complete defaults.
+First cycle after the core reset ends                  A start pixel is refused without error until the first
+                                                       copy completes. A test access is taken.
+First cycle after the configuration reset ends         A held request is accepted.
+Word on the west code chain when a word waits in the   The passing word goes on, and the waiting word takes
+FIFO                                                   the next empty slot.
+=====================================================  ==========================================================
