@@ -590,3 +590,124 @@ sync_2ff       clk, rst_n, d[WIDTH-1:0], q[WIDTH-1:0]          two flops in seri
 reset_sync     clk, rst_n_in, test_mode, rst_n_out             two flops sampling rst_n_in; the port
                                                                itself while test_mode is 1
 =============  ==============================================  ==========================================
+
+12. Floorplan
+=============
+
+12.1 Outline
+------------
+
+The outline is a rectangle 1.6 times as wide as it is high, at 53%
+utilization counting standard cells and macros over the core. The seven
+macros take 1.338 mm2, as the table shows.
+
+==============================  ====  ==================  ===========
+Macro                           Used  Size (um)           Area (mm2)
+==============================  ====  ==================  ===========
+RM_IHPSG13_1P_1024x64_c2_bm_bist  3     784.48 x 336.46     0.792
+RM_IHPSG13_1P_512x64_c2_bm_bist   3     784.48 x 191.34     0.450
+RM_IHPSG13_2P_256x32_c2_bm_bist   1     702.83 x 136.97     0.096
+Total                                                       1.338
+==============================  ====  ==================  ===========
+
+With about 0.60 mm2 of standard cells after scan, clock tree and repair,
+the core is (1.338 + 0.60) / 0.53 = 3.66 mm2, and the first floorplan
+uses a die of 2419.2 x 1512.0 um (400 rows of 3.78 um). Three macros side
+by side need a core at least 2,375 um wide (3 x 784.48 um plus two gaps),
+which holds while the standard cells take at least 0.53 mm2. The outline
+is derived again from the routed cell area at RTL freeze.
+
+12.2 Regions
+------------
+
+The SRAMs form two strips along the long edges, with one logic band of
+about 920 um between them. Each slice's two memories face the band from
+above and below its own x range, so its traffic stays vertical and
+local. The regions are listed from north to south.
+
+=================  ==========================================================
+Region             Contents, west to east
+=================  ==========================================================
+North strip        Y, Co and Cg residual buffers, R0, pins facing the band
+Band, top          residual ports and refiners under their memories, register
+                   file and test port under the north pins
+Band, middle       chain channel of about 90 um across the whole width, tile
+                   input at stage 2, coders, sequencer, clock root, code FIFO
+                   macro beside stage 3 in the east
+Band, bottom       row lifting, coefficient ports and lanes under their
+                   coefficient buffers
+South strip        Y, Co and Cg coefficient buffers, MX, pins facing the band
+=================  ==========================================================
+
+Chain stages stand near x = 0, 800, 1,600 and 2,400 um, and the chain
+pins sit on Metal3 in the chain channel on both edges at equal offsets.
+The north pins are spread over the width of all three north macros, so
+that the 244 signals cross the north strip on TopMetal1 between the
+supply straps, which are placed first.
+
+13. Clock and power
+===================
+
+The clock enters at the north centre, crosses the north strip on
+TopMetal1 to a root buffer at the top of the band, and runs as a trunk to
+the middle of the chain channel, then as a balanced tree along the band.
+Targets at the slow corner are 2.7 ns insertion delay and 0.6 ns skew
+over registers and SRAM clock pins, with port registers within 0.4 ns of
+each other. Leaves drive 8 loads at most, the Liberty fanout limit. The
+falling-edge registers of a memory share the leaves of its clock pin.
+
+The grid has Metal1 followpins, Metal5 horizontal straps over the SRAMs
+joining their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and
+TopMetal1 vertical straps over the whole block. The TopMetal1 straps are
+the block's supply pins, and the chip reaches them from TopMetal2.
+Signals route on Metal2 to TopMetal1. The static drop limit is 2% of the
+supply on each of VDD and VSS, all of it at this level because the block
+has no hardened partition.
+
+14. Timing budgets
+==================
+
+14.1 Ports
+----------
+
+Budgets count from the mean clock arrival at the port registers. The
+table derives the time left inside the block at the slow corner.
+
+==================  ===========  ==========================================  =========
+Path                Budget       Inside the block                            Left
+==================  ===========  ==========================================  =========
+West input          4.2 ns       9.433 - 4.2 - 0.28 uncertainty              4.95 ns
+East output         5.1 ns       9.433 - 5.1 - 0.28 uncertainty              4.05 ns
+Register port       8 ns each    20 - 8 - 0.5 uncertainty                    11.5 ns
+Flags               4.7 ns       9.433 - 4.7 - 0.28 uncertainty              4.45 ns
+==================  ===========  ==========================================  =========
+
+Between two abutted instances the east output of one arrives at most
+4.05 ns after its clock, inside the 4.2 ns that the west input of the next
+assumes. The first and last chain stages therefore stand at the edges.
+
+14.2 Memories
+-------------
+
+A coefficient-buffer read takes up to 7.35 ns in the slow tables. With
+5% derate, 0.28 ns uncertainty and a scan flop's setup, about 1 ns is
+left for the wire to the capture register, so that register sits within
+about 20 um of its pin. The macros need 0.8 to 1.05 ns of hold on address
+and data at the slow corner and have a negative setup, so address, data
+and enables are launched by falling-edge registers beside the pins. This
+gives about 4 ns of hold margin, and the half cycle ahead of those
+registers carries only the port's arbitration mux.
+
+14.3 Coder loops
+----------------
+
+The parameter update (kp, which selects run or GR mode) and the unary
+length update (krp, from which kr and w = u >> kr follow) feed back into
+themselves every coefficient, so each is a loop with one register. Such a
+loop bounds the clock period by its own delay (DSP Architecture
+Optimization in MATLAB/Simulink Environment, section 2.2.1), and no
+retiming removes it. Everything outside the two loops (quantizer shift,
+magnitude, mapping, code assembly and packing) is retimed into stages
+before and after them (the same document, section 3.1). Each lifting
+stage adds three terms in carry-save form ahead of one carry-propagate
+adder (section 3.3.2).

@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. design_review.rst    Faults found in the plan and their fixes
+.. ===========================================================================
+
+=========================
+Dabchick-ENC Design Review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed against the statement of work before design work
+started, by reading and arithmetic on concrete cases. A second review of
+the same kind followed. The table below gives each fault with its
+failing case, its severity, the fix now in the specification, and the
+testbench run (``+test=NAME``) or flow run that covers it.
+
+=====  ===========================================  ========  ==========================================  ======================
+Item   Failing case                                 Severity  Fix                                         Covered by
+=====  ===========================================  ========  ==========================================  ======================
+R1     Settings copied at tile start: the first     high      Copy while idle after every acknowledged    ``regport``,
+       tile after writing IDs 0 to 3 is compared              write, enable bit reset to 0, tile-free     ``workload``,
+       with the old ID and taken by no instance               flag low until enabled and copied, copy     ``cfg_reset``
+       or by all four                                         latency stated (specification 2.4)
+R2     Quantizer 7: +67 and +195 leave the same     high      Quantizers 0 to 6, byte holds significance  ``workload`` (case
+       residual byte, so the refiner cannot know              flag, sign and six dropped bits             ``noise_q6``), model
+       whether to send a first sign                           (specification 6.3)                         self-test
+R3     Chain stages reset by ``rst_n``: a reset of  high      Chain stages without reset, tap and         ``core_reset``
+       instance 1 drops instance 0's words and                insertion held off by a synchronous reset
+       instance 3's pixels
+R4     Slice channels of 170 um cannot hold their   high      Two SRAM strips on the long edges with one  floorplan run, global
+       slices at a placement density of 0.65                  logic band of about 920 um                  route congestion,
+                                                                                                          ``check-floorplan``
+R5     Rising-edge SRAM input registers miss the    high      Falling-edge registers on every SRAM        timing at slow and
+       macros' hold by up to 0.74 ns at slow                  address, data and enable pin                fast in both modes
+R6     A full flag from the far-east FIFO reaches   medium    Credits in the word merge, counted against  ``contention``
+       the west coders about eight cycles late,               free entries less words in flight
+       and about 20 words overrun it
+R7     The SRAM BIST enable switches beside         medium    Test access through the functional port,    ``mbist``
+       accesses and in scan shift                             BIST pins tied inactive, idle only,
+                                                              enables low under ``scan_en``
+R8     The schedule counted coding time, not        medium    In-place layout with four coefficients of   ``workload``
+       accesses to the single buffer port                     one subband per word, schedule counted in   (``FIGURE
+                                                              port accesses (specification 8.1)           first_pass_cycles``)
+S1     After a core reset alone no write is         high      The release of a core reset requests a      ``core_reset``
+       pending, so no copy runs and the instance              copy by itself (specification 2.4)
+       stays disabled although its registers
+       read back enabled
+S2     An asynchronous core reset clears the FIFO   high      Reset assertion synchronized too. The tap   ``core_reset``;
+       prefetch bits at different times, so the               and insertion stop one edge before the      recovery and removal
+       neighbour can sample a corrupted word with             datapath clears (specification 2.2)         timing of the reset
+       another instance's tag                                                                             nets
+S3     A configuration reset during a copy clears   high      Copy from a holding register that the       ``cfg_reset``
+       the source registers as the core samples               configuration reset does not clear, loaded
+       them, giving enable 1 with ID 0                        only out of reset; the acknowledge is
+                                                              cleared by the core reset only
+S4     Two prefetch registers give two words in     medium    Prefetch queue of at least four entries     ``workload`` (case
+       three cycles, 16 code bits per cycle, so a             sized for the whole read latency            ``rate24``)
+       tile at 24 bits per cycle misses 12,288
+S5     244 north pins above the centre macro need   medium    North pins spread over all three north      floorplan run,
+       about 800 um of TopMetal1 tracks, more                 macros, supply and clock tracks reserved    ``check-floorplan``,
+       than its 784 um hold                                   first                                       routing
+=====  ===========================================  ========  ==========================================  ======================
+
+2. Points that hold
+===================
+
+The reviews also recomputed these points of the plan, and they hold: the
+8-bit tag separates four instances' streams, the largest coefficient fits
+16 bits, the longest codeword is covered by stalling the coder, a chain
+segment of about 800 um fits one cycle, the clock reaches the far corner
+within the insertion target, and 62 chain pins per side and the north
+pins fit their edges.
