@@ -14,7 +14,7 @@ module cfg_sync #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             idle,
-  input  logic             quiet,
+  input  logic             allowed,
   output logic [WIDTH-1:0] shadow,
   output logic             copied,
   output logic             copy_done
@@ -93,7 +93,7 @@ module cfg_sync #(
   logic after_reset;
   logic load_shadow;
 
-  assign load_shadow = request & acknowledge_seen & quiet;
+  assign load_shadow = request & acknowledge_seen & allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

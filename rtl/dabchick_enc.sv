@@ -130,6 +130,7 @@ module dabchick_enc (
 
   logic idle;
   logic quiet;
+  logic copy_allowed;
 
   cfg_sync #(
     .WIDTH (SETTINGS)
@@ -143,7 +144,7 @@ module dabchick_enc (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .idle         (idle),
-    .quiet        (quiet),
+    .allowed      (copy_allowed),
     .shadow       (shadow),
     .copied       (copied),
     .copy_done    (copy_done)
@@ -231,6 +232,7 @@ module dabchick_enc (
     .copied         (copied),
     .mbist_en_q     (mbist_en_q),
     .start_accept   (start_accept),
+    .start_seen     (tap_valid & tap_data[24]),
     .framing        (framing),
     .slice_done     (slice_done),
     .merge_idle     (merge_idle),
@@ -242,6 +244,7 @@ module dabchick_enc (
     .idle           (idle),
     .free           (free),
     .quiet          (quiet),
+    .copy_allowed   (copy_allowed),
     .parity         (parity),
     .flag_tile_free (flag_tile_free),
     .flag_error     (flag_error)

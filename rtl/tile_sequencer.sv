@@ -10,6 +10,7 @@ module tile_sequencer (
   input  logic       copied,
   input  logic       mbist_en_q,
   input  logic       start_accept,
+  input  logic       start_seen,
   input  logic       framing,
   input  logic [2:0] slice_done,
   input  logic       merge_idle,
@@ -21,6 +22,7 @@ module tile_sequencer (
   output logic       idle,
   output logic       free,
   output logic       quiet,
+  output logic       copy_allowed,
   output logic       parity,
   output logic       flag_tile_free,
   output logic       flag_error
@@ -53,6 +55,11 @@ module tile_sequencer (
   assign idle  = ~busy;
   assign free  = enable & copied & ~busy & tap_on;
   assign quiet = ~busy & ~start_accept;
+
+  // The shadow load skips any cycle with a start pixel at the tap, whatever
+  // its destination. This keeps the full accept decision off the enable of
+  // the shadow registers, and costs a copy at most one cycle per start pixel.
+  assign copy_allowed = ~busy & ~start_seen;
 
   // --------------------------------------------------------------------------
   // Flags
