@@ -54,12 +54,18 @@ module refine_pass #(
   // Read issue
   // ==========================================================================
 
+  // Only this unit reads the residual buffer while it runs, and the memory
+  // wrapper keeps the last read data until the next read. The wrapper's
+  // capture register therefore serves as the second word buffer, and a new
+  // read is issued only once the word before it has been moved out.
   logic [8:0] issue_word;
   logic       issue_end;
-  logic [1:0] credit;
+  logic       outstanding;
   logic       issue;
-  logic       pop;
+  logic       move;
   logic [3:0] issue_sub;
+  logic [2:0] pending_quant;
+  logic       pending_last;
 
   // Subband of the eight coefficients in residual word issue_word
   always_comb begin
@@ -85,22 +91,25 @@ module refine_pass #(
       issue_sub = 4'd9;
   end
 
-  assign issue = busy & ~issue_end & (credit != 2'd2);
+  assign issue = busy & ~issue_end & (~outstanding | move);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_word <= '0;
-      issue_end  <= 1'b1;
-      credit     <= '0;
-      res_req    <= 1'b0;
+      issue_word  <= '0;
+      issue_end   <= 1'b1;
+      outstanding <= 1'b0;
+      res_req     <= 1'b0;
     end else if (begin_stream) begin
-      issue_word <= '0;
-      issue_end  <= 1'b0;
-      credit     <= '0;
-      res_req    <= 1'b0;
+      issue_word  <= '0;
+      issue_end   <= 1'b0;
+      outstanding <= 1'b0;
+      res_req     <= 1'b0;
     end else begin
       res_req <= issue;
-      credit  <= credit + {1'b0, issue} - {1'b0, pop};
+      if (issue)
+        outstanding <= 1'b1;
+      else if (move)
+        outstanding <= 1'b0;
       if (issue) begin
         issue_word <= issue_word + 9'd1;
         if (issue_word == 9'd511)
@@ -110,70 +119,56 @@ module refine_pass #(
   end
 
   always_ff @(posedge gclk) begin
-    if (issue)
-      res_addr <= issue_word;
-  end
-
-  // ==========================================================================
-  // Read return and word buffer
-  // ==========================================================================
-
-  logic [2:0] flight_valid;
-  logic [2:0] flight_quant [3];
-  logic       flight_last  [3];
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n)
-      flight_valid <= '0;
-    else if (begin_stream)
-      flight_valid <= '0;
-    else
-      flight_valid <= {flight_valid[1:0], issue};
-  end
-
-  always_ff @(posedge gclk) begin
-    flight_quant[0] <= quant[3*issue_sub +: 3];
-    flight_last[0]  <= (issue_word == 9'd511);
-    flight_quant[1] <= flight_quant[0];
-    flight_last[1]  <= flight_last[0];
-    flight_quant[2] <= flight_quant[1];
-    flight_last[2]  <= flight_last[1];
-  end
-
-  logic [63:0] buffer_data  [2];
-  logic [2:0]  buffer_quant [2];
-  logic        buffer_last  [2];
-  logic        write_ptr;
-  logic        read_ptr;
-  logic [1:0]  buffer_count;
-  logic        arrive;
-  logic [2:0]  lane;
-
-  assign arrive = flight_valid[2];
-
-  always_ff @(posedge gclk) begin
-    if (arrive) begin
-      buffer_data[write_ptr]  <= res_rdata;
-      buffer_quant[write_ptr] <= flight_quant[2];
-      buffer_last[write_ptr]  <= flight_last[2];
+    if (issue) begin
+      res_addr      <= issue_word;
+      pending_quant <= quant[3*issue_sub +: 3];
+      pending_last  <= (issue_word == 9'd511);
     end
   end
 
+  // ==========================================================================
+  // Read return and holding word
+  // ==========================================================================
+
+  logic [2:0]  flight;
+  logic        captured;
+  logic        word_waiting;
+  logic        hold_valid;
+  logic [63:0] hold_data;
+  logic [2:0]  hold_quant;
+  logic        hold_last;
+  logic [2:0]  lane;
+  logic        advance;
+  logic        pop;
+
+  assign word_waiting = flight[2] | captured;
+  assign pop          = advance & hold_valid & (lane == 3'd7);
+  assign move         = word_waiting & (~hold_valid | pop);
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr    <= 1'b0;
-      read_ptr     <= 1'b0;
-      buffer_count <= '0;
+      flight     <= '0;
+      captured   <= 1'b0;
+      hold_valid <= 1'b0;
     end else if (begin_stream) begin
-      write_ptr    <= 1'b0;
-      read_ptr     <= 1'b0;
-      buffer_count <= '0;
+      flight     <= '0;
+      captured   <= 1'b0;
+      hold_valid <= 1'b0;
     end else begin
-      if (arrive)
-        write_ptr <= ~write_ptr;
-      if (pop)
-        read_ptr <= ~read_ptr;
-      buffer_count <= buffer_count + {1'b0, arrive} - {1'b0, pop};
+      flight   <= {flight[1:0], issue};
+      captured <= word_waiting & ~move;
+      if (move)
+        hold_valid <= 1'b1;
+      else if (pop)
+        hold_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (move) begin
+      hold_data  <= res_rdata;
+      hold_quant <= pending_quant;
+      hold_last  <= pending_last;
     end
   end
 
@@ -181,15 +176,10 @@ module refine_pass #(
   // Stage 1: byte select
   // ==========================================================================
 
-  logic       advance;
-  logic       head_valid;
   logic       s1_valid;
   logic [7:0] s1_byte;
   logic [2:0] s1_quant;
   logic       s1_last;
-
-  assign head_valid = (buffer_count != 2'd0);
-  assign pop        = advance & head_valid & (lane == 3'd7);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,17 +189,17 @@ module refine_pass #(
       s1_valid <= 1'b0;
       lane     <= '0;
     end else if (advance) begin
-      s1_valid <= head_valid;
-      if (head_valid)
+      s1_valid <= hold_valid;
+      if (hold_valid)
         lane <= lane + 3'd1;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (advance && head_valid) begin
-      s1_byte  <= buffer_data[read_ptr][8*lane +: 8];
-      s1_quant <= buffer_quant[read_ptr];
-      s1_last  <= buffer_last[read_ptr] & (lane == 3'd7);
+    if (advance && hold_valid) begin
+      s1_byte  <= hold_data[8*lane +: 8];
+      s1_quant <= hold_quant;
+      s1_last  <= hold_last & (lane == 3'd7);
     end
   end
 

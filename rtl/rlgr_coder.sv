@@ -252,17 +252,20 @@ module rlgr_coder #(
   assign advance = pack_ready & (~asm_valid | asm_fit);
 
   // ==========================================================================
-  // Stage 1: coefficient select
+  // Stage 1: coefficient select and magnitude
   // ==========================================================================
 
   logic        head_valid;
+  logic [15:0] coef;
   logic        s1_valid;
-  logic [15:0] s1_coef;
+  logic [15:0] s1_mag;
+  logic        s1_neg;
   logic [2:0]  s1_quant;
   logic        s1_last;
 
   assign head_valid = (buffer_count != 2'd0);
   assign pop        = advance & head_valid & (lane == 2'd3);
+  assign coef       = buffer_data[read_ptr][16*lane +: 16];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,20 +283,34 @@ module rlgr_coder #(
 
   always_ff @(posedge gclk) begin
     if (advance && head_valid) begin
-      s1_coef  <= buffer_data[read_ptr][16*lane +: 16];
+      s1_mag   <= coef[15] ? 16'd0 - coef : coef;
+      s1_neg   <= coef[15];
       s1_quant <= buffer_quant[read_ptr];
       s1_last  <= buffer_last[read_ptr] & (lane == 2'd3);
     end
   end
 
   // ==========================================================================
-  // Stage 2: magnitude and sign
+  // Stage 2: quantizer and residual bytes
   // ==========================================================================
 
+  logic [15:0] level;
+  logic [15:0] level_less;
+  logic        level_zero;
+  logic [5:0]  dropped;
+  logic [7:0]  residual;
+
+  assign level      = s1_mag >> s1_quant;
+  assign level_less = level - 16'd1;
+  assign level_zero = (level == 16'd0);
+  assign dropped    = s1_mag[5:0] << (3'd6 - s1_quant);
+  assign residual   = {~level_zero, s1_neg, dropped};
+
   logic        s2_valid;
-  logic [15:0] s2_mag;
-  logic        s2_neg;
-  logic [2:0]  s2_quant;
+  logic        s2_zero;
+  logic        s2_sign;
+  logic [15:0] s2_run_value;
+  logic [16:0] s2_gr_value;
   logic        s2_last;
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -305,55 +322,14 @@ module rlgr_coder #(
       s2_valid <= s1_valid;
   end
 
-  always_ff @(posedge gclk) begin
-    if (advance) begin
-      s2_mag   <= s1_coef[15] ? 16'd0 - s1_coef : s1_coef;
-      s2_neg   <= s1_coef[15];
-      s2_quant <= s1_quant;
-      s2_last  <= s1_last;
-    end
-  end
-
-  // ==========================================================================
-  // Stage 3: quantizer and residual bytes
-  // ==========================================================================
-
-  logic [15:0] level;
-  logic [15:0] level_less;
-  logic        level_zero;
-  logic [5:0]  dropped;
-  logic [7:0]  residual;
-
-  assign level      = s2_mag >> s2_quant;
-  assign level_less = level - 16'd1;
-  assign level_zero = (level == 16'd0);
-  assign dropped    = s2_mag[5:0] << (3'd6 - s2_quant);
-  assign residual   = {~level_zero, s2_neg, dropped};
-
-  logic        s3_valid;
-  logic        s3_zero;
-  logic        s3_sign;
-  logic [15:0] s3_run_value;
-  logic [16:0] s3_gr_value;
-  logic        s3_last;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n)
-      s3_valid <= 1'b0;
-    else if (begin_stream)
-      s3_valid <= 1'b0;
-    else if (advance)
-      s3_valid <= s2_valid;
-  end
-
   // In GR mode 2|v| - 1 for a negative value equals 2(|v| - 1) + 1.
   always_ff @(posedge gclk) begin
     if (advance) begin
-      s3_zero      <= level_zero;
-      s3_sign      <= s2_neg & ~level_zero;
-      s3_run_value <= level_less;
-      s3_gr_value  <= (s2_neg & ~level_zero) ? {level_less, 1'b1} : {level, 1'b0};
-      s3_last      <= s2_last;
+      s2_zero      <= level_zero;
+      s2_sign      <= s1_neg & ~level_zero;
+      s2_run_value <= level_less;
+      s2_gr_value  <= (s1_neg & ~level_zero) ? {level_less, 1'b1} : {level, 1'b0};
+      s2_last      <= s1_last;
     end
   end
 
@@ -370,10 +346,10 @@ module rlgr_coder #(
       res_req       <= 1'b0;
       res_addr      <= '0;
     end else begin
-      res_req <= advance & s2_valid & (residual_byte == 3'd7);
+      res_req <= advance & s1_valid & (residual_byte == 3'd7);
       if (res_req)
         res_addr <= res_addr + 9'd1;
-      if (advance && s2_valid)
+      if (advance && s1_valid)
         residual_byte <= residual_byte + 3'd1;
     end
   end
@@ -381,37 +357,38 @@ module rlgr_coder #(
   // The write port samples res_wdata in the cycle of res_req, before the
   // next byte lands in the low lane.
   always_ff @(posedge gclk) begin
-    if (advance && s2_valid)
+    if (advance && s1_valid)
       res_wdata[8*residual_byte +: 8] <= residual;
   end
 
   // ==========================================================================
-  // Stage 4: adaptive parameters
+  // Stage 3: adaptive parameters and code descriptor
   // ==========================================================================
 
   // kp, krp and run close on themselves every cycle. The candidates that
   // depend only on the old value are formed in parallel with the decision.
-  logic [6:0] kp;
-  logic [6:0] krp;
-  logic [9:0] run;
-  logic [3:0] k;
-  logic [3:0] kr;
-  logic       run_mode;
-  logic [9:0] run_mask;
-  logic       run_full;
-  logic [9:0] run_next;
-  logic       gr_used;
+  logic [6:0]  kp;
+  logic [6:0]  krp;
+  logic [9:0]  run;
+  logic [3:0]  k;
+  logic [3:0]  kr;
+  logic        run_mode;
+  logic [9:0]  run_mask;
+  logic        run_full;
+  logic [9:0]  run_next;
+  logic        gr_used;
   logic [16:0] gr_value;
   logic [16:0] unary;
-  logic       unary_zero;
-  logic       unary_one;
-  logic [7:0] krp_sum;
-  logic [6:0] krp_up;
-  logic [6:0] krp_down;
-  logic [6:0] kp_up_run;
-  logic [6:0] kp_down_run;
-  logic [6:0] kp_up_gr;
-  logic [6:0] kp_down_gr;
+  logic        unary_zero;
+  logic        unary_one;
+  logic [7:0]  krp_sum;
+  logic [6:0]  krp_up;
+  logic [6:0]  krp_down;
+  logic [6:0]  kp_up_run;
+  logic [6:0]  kp_down_run;
+  logic [6:0]  kp_up_gr;
+  logic [6:0]  kp_down_gr;
+  logic        s3_step;
 
   assign k        = kp[6:3];
   assign kr       = krp[6:3];
@@ -425,18 +402,15 @@ module rlgr_coder #(
   assign kp_up_gr    = (kp > 7'd77) ? 7'd80 : kp + 7'd3;
   assign kp_down_gr  = (kp < 7'd3)  ? 7'd0  : kp - 7'd3;
 
-  assign gr_used    = ~run_mode | ~s3_zero;
-  assign gr_value   = run_mode ? {1'b0, s3_run_value} : s3_gr_value;
+  assign gr_used    = ~run_mode | ~s2_zero;
+  assign gr_value   = run_mode ? {1'b0, s2_run_value} : s2_gr_value;
   assign unary      = gr_value >> kr;
   assign unary_zero = (unary == 17'd0);
   assign unary_one  = (unary == 17'd1);
   assign krp_sum    = {1'b0, krp} + {1'b0, unary[6:0]};
   assign krp_up     = ((|unary[16:7]) || krp_sum > 8'd80) ? 7'd80 : krp_sum[6:0];
   assign krp_down   = (krp < 7'd2) ? 7'd0 : krp - 7'd2;
-
-  logic s4_step;
-
-  assign s4_step = advance & s3_valid;
+  assign s3_step    = advance & s2_valid;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -447,14 +421,14 @@ module rlgr_coder #(
       kp  <= 7'd8;
       krp <= 7'd8;
       run <= '0;
-    end else if (s4_step) begin
+    end else if (s3_step) begin
       if (run_mode) begin
-        if (!s3_zero)
+        if (!s2_zero)
           kp <= kp_down_run;
         else if (run_full)
           kp <= kp_up_run;
       end else begin
-        kp <= s3_zero ? kp_up_gr : kp_down_gr;
+        kp <= s2_zero ? kp_up_gr : kp_down_gr;
       end
 
       if (gr_used) begin
@@ -464,64 +438,15 @@ module rlgr_coder #(
           krp <= krp_up;
       end
 
-      run <= (run_mode && s3_zero && !run_full) ? run_next : 10'd0;
+      run <= (run_mode && s2_zero && !run_full) ? run_next : 10'd0;
     end
   end
 
-  // Code descriptor
-  localparam logic [1:0] HEAD_NONE = 2'd0;
-  localparam logic [1:0] HEAD_ZERO = 2'd1;
-  localparam logic [1:0] HEAD_SIGN = 2'd2;
-  localparam logic [1:0] HEAD_END  = 2'd3;
-
-  logic        s4_valid;
-  logic [1:0]  s4_head;
-  logic [3:0]  s4_k;
-  logic [9:0]  s4_run;
-  logic        s4_sign;
-  logic        s4_gr;
-  logic [3:0]  s4_kr;
-  logic [16:0] s4_unary;
-  logic [9:0]  s4_tail;
-  logic        s4_last;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n)
-      s4_valid <= 1'b0;
-    else if (begin_stream)
-      s4_valid <= 1'b0;
-    else if (advance)
-      s4_valid <= s3_valid;
-  end
-
-  // The end of stream only adds code after a zero that leaves a run open.
-  always_ff @(posedge gclk) begin
-    if (advance) begin
-      if (!run_mode)
-        s4_head <= HEAD_NONE;
-      else if (!s3_zero)
-        s4_head <= HEAD_SIGN;
-      else if (run_full)
-        s4_head <= HEAD_ZERO;
-      else if (s3_last)
-        s4_head <= HEAD_END;
-      else
-        s4_head <= HEAD_NONE;
-      s4_k     <= k;
-      s4_run   <= s3_zero ? run_next : run;
-      s4_sign  <= s3_sign;
-      s4_gr    <= gr_used;
-      s4_kr    <= kr;
-      s4_unary <= gr_used ? unary : 17'd0;
-      s4_tail  <= gr_value[9:0] << (4'd10 - kr);
-      s4_last  <= s3_last;
-    end
-  end
-
-  // ==========================================================================
-  // Stage 5: head bits and first fit
-  // ==========================================================================
-
+  // Head of the code: a single 0 after a full run, or 1, the run in k bits
+  // and the sign before a value. The end of stream only adds a head after a
+  // zero that leaves a run open, and that head has no sign.
+  logic        head_sign;
+  logic        head_end;
   logic [9:0]  run_aligned;
   logic [11:0] head_bits;
   logic [3:0]  head_length;
@@ -529,71 +454,65 @@ module rlgr_coder #(
   logic [4:0]  fixed_length;
   logic        first_fit;
 
-  assign run_aligned = s4_run << (4'd10 - s4_k);
+  assign head_sign   = run_mode & ~s2_zero;
+  assign head_end    = run_mode & s2_zero & ~run_full & s2_last;
+  assign run_aligned = (s2_zero ? run_next : run) << (4'd10 - k);
 
   always_comb begin
-    case (s4_head)
-      HEAD_SIGN: begin
-        head_bits   = {1'b1, run_aligned, 1'b0} | (12'(s4_sign) << (4'd10 - s4_k));
-        head_length = s4_k + 4'd2;
-      end
-      HEAD_END: begin
-        head_bits   = {1'b1, run_aligned, 1'b0};
-        head_length = s4_k + 4'd1;
-      end
-      HEAD_ZERO: begin
-        head_bits   = 12'd0;
-        head_length = 4'd1;
-      end
-      default: begin
-        head_bits   = 12'd0;
-        head_length = 4'd0;
-      end
-    endcase
+    if (head_sign) begin
+      head_bits   = {1'b1, run_aligned, 1'b0} | (12'(s2_sign) << (4'd10 - k));
+      head_length = k + 4'd2;
+    end else if (head_end) begin
+      head_bits   = {1'b1, run_aligned, 1'b0};
+      head_length = k + 4'd1;
+    end else begin
+      head_bits   = 12'd0;
+      head_length = {3'd0, run_mode & s2_zero & run_full};
+    end
   end
 
-  assign tail_length  = s4_gr ? s4_kr + 4'd1 : 4'd0;
+  assign tail_length  = gr_used ? kr + 4'd1 : 4'd0;
   assign fixed_length = {1'b0, head_length} + {1'b0, tail_length};
-  assign first_fit    = (s4_unary[16:6] == 11'd0) && ({1'b0, s4_unary[5:0]} + {2'b0, fixed_length} <= 7'd32);
+  assign first_fit    = ~gr_used | ((unary[16:6] == 11'd0) && ({1'b0, unary[5:0]} + {2'b0, fixed_length} <= 7'd32));
 
-  logic        s5_valid;
-  logic [11:0] s5_head_bits;
-  logic [3:0]  s5_head_length;
-  logic [16:0] s5_unary;
-  logic        s5_gr;
-  logic [9:0]  s5_tail;
-  logic [3:0]  s5_tail_length;
-  logic        s5_fit;
-  logic        s5_last;
+  logic        s3_valid;
+  logic [11:0] s3_head_bits;
+  logic [3:0]  s3_head_length;
+  logic [16:0] s3_unary;
+  logic        s3_gr;
+  logic [9:0]  s3_tail;
+  logic [3:0]  s3_tail_length;
+  logic        s3_fit;
+  logic        s3_last;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n)
-      s5_valid <= 1'b0;
+      s3_valid <= 1'b0;
     else if (begin_stream)
-      s5_valid <= 1'b0;
+      s3_valid <= 1'b0;
     else if (advance)
-      s5_valid <= s4_valid;
+      s3_valid <= s2_valid;
   end
 
   always_ff @(posedge gclk) begin
     if (advance) begin
-      s5_head_bits   <= head_bits;
-      s5_head_length <= head_length;
-      s5_unary       <= s4_unary;
-      s5_gr          <= s4_gr;
-      s5_tail        <= s4_tail;
-      s5_tail_length <= tail_length;
-      s5_fit         <= first_fit;
-      s5_last        <= s4_last;
+      s3_head_bits   <= head_bits;
+      s3_head_length <= head_length;
+      s3_unary       <= gr_used ? unary : 17'd0;
+      s3_gr          <= gr_used;
+      s3_tail        <= gr_value[9:0] << (4'd10 - kr);
+      s3_tail_length <= tail_length;
+      s3_fit         <= first_fit;
+      s3_last        <= s2_last;
     end
   end
 
   // ==========================================================================
-  // Stage 6: code assembler
+  // Stage 4: code assembler
   // ==========================================================================
 
-  // A code longer than 32 bits leaves as 32-bit pieces of head and ones,
-  // and the stages ahead wait until its last piece.
+  // A code longer than 32 bits leaves in pieces of head and ones, and the
+  // stages ahead wait until its last piece.
   logic [11:0] asm_head_bits;
   logic [3:0]  asm_head_length;
   logic        asm_first;
@@ -603,11 +522,10 @@ module rlgr_coder #(
   logic [3:0]  asm_tail_length;
   logic        asm_last;
   logic [3:0]  head_now;
-  logic [5:0]  ones_now;
-  logic        next_fit;
-
   logic [5:0]  room;
   logic        room_short;
+  logic [5:0]  ones_now;
+  logic        next_fit;
 
   // A piece that is not the last holds as many ones as fit beside the head.
   // The tail may still spill into the next piece when the ones run out first.
@@ -615,7 +533,7 @@ module rlgr_coder #(
   assign room       = 6'd32 - {2'b0, head_now};
   assign room_short = (asm_unary[16:6] != 11'd0) || (asm_unary[5:0] >= room);
   assign ones_now   = (asm_fit || !room_short) ? asm_unary[5:0] : room;
-  assign next_fit = (asm_unary[16:7] == 10'd0) && ({1'b0, asm_unary[6:0]} + {4'b0, head_now} + {4'b0, asm_tail_length} <= 8'd64);
+  assign next_fit   = (asm_unary[16:7] == 10'd0) && ({1'b0, asm_unary[6:0]} + {4'b0, head_now} + {4'b0, asm_tail_length} <= 8'd64);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n)
@@ -623,20 +541,20 @@ module rlgr_coder #(
     else if (begin_stream)
       asm_valid <= 1'b0;
     else if (advance)
-      asm_valid <= s5_valid;
+      asm_valid <= s3_valid;
   end
 
   always_ff @(posedge gclk) begin
     if (advance) begin
-      asm_head_bits   <= s5_head_bits;
-      asm_head_length <= s5_head_length;
+      asm_head_bits   <= s3_head_bits;
+      asm_head_length <= s3_head_length;
       asm_first       <= 1'b1;
-      asm_unary       <= s5_unary;
-      asm_gr          <= s5_gr;
-      asm_tail        <= s5_tail;
-      asm_tail_length <= s5_tail_length;
-      asm_fit         <= s5_fit;
-      asm_last        <= s5_last;
+      asm_unary       <= s3_unary;
+      asm_gr          <= s3_gr;
+      asm_tail        <= s3_tail;
+      asm_tail_length <= s3_tail_length;
+      asm_fit         <= s3_fit;
+      asm_last        <= s3_last;
     end else if (pack_ready && asm_valid) begin
       asm_first <= 1'b0;
       asm_unary <= asm_unary - {11'd0, ones_now};
@@ -644,76 +562,36 @@ module rlgr_coder #(
     end
   end
 
-  // ==========================================================================
-  // Stage 7: piece fields
-  // ==========================================================================
-
-  logic        s7_valid;
-  logic [11:0] s7_head_bits;
-  logic [3:0]  s7_head_length;
-  logic [5:0]  s7_ones;
-  logic        s7_tail_on;
-  logic [9:0]  s7_tail;
-  logic [5:0]  s7_tail_at;
-  logic [5:0]  s7_length;
-  logic        s7_last;
+  // Piece bits: head, then ones up to tail_at, then a 0 and the tail
   logic [5:0]  tail_at;
-
-  assign tail_at = {2'b0, head_now} + ones_now;
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n)
-      s7_valid <= 1'b0;
-    else if (begin_stream)
-      s7_valid <= 1'b0;
-    else if (pack_ready)
-      s7_valid <= asm_valid;
-  end
-
-  always_ff @(posedge gclk) begin
-    if (pack_ready) begin
-      s7_head_bits   <= asm_first ? asm_head_bits : 12'd0;
-      s7_head_length <= head_now;
-      s7_ones        <= ones_now;
-      s7_tail_on     <= asm_fit & asm_gr;
-      s7_tail        <= asm_tail;
-      s7_tail_at     <= tail_at;
-      s7_length      <= asm_fit ? tail_at + {2'b0, asm_tail_length} : tail_at;
-      s7_last        <= asm_fit & asm_last;
-    end
-  end
-
-  // ==========================================================================
-  // Stage 8: piece bits
-  // ==========================================================================
-
   logic [31:0] ones_bits;
   logic [31:0] tail_bits;
   logic [31:0] piece;
 
-  assign ones_bits = ~(32'hffff_ffff >> s7_ones) >> s7_head_length;
-  assign tail_bits = s7_tail_on ? {1'b0, s7_tail, 21'd0} >> s7_tail_at : 32'd0;
-  assign piece     = {s7_head_bits, 20'd0} | ones_bits | tail_bits;
+  assign tail_at   = {2'b0, head_now} + ones_now;
+  assign ones_bits = (32'hffff_ffff >> head_now) & ~(32'hffff_ffff >> tail_at);
+  assign tail_bits = (asm_fit & asm_gr) ? {1'b0, asm_tail, 21'd0} >> tail_at : 32'd0;
+  assign piece     = {(asm_first ? asm_head_bits : 12'd0), 20'd0} | ones_bits | tail_bits;
 
-  logic        s8_valid;
-  logic [31:0] s8_bits;
-  logic [5:0]  s8_length;
-  logic        s8_last;
+  logic        s5_valid;
+  logic [31:0] s5_bits;
+  logic [5:0]  s5_length;
+  logic        s5_last;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n)
-      s8_valid <= 1'b0;
+      s5_valid <= 1'b0;
     else if (begin_stream)
-      s8_valid <= 1'b0;
+      s5_valid <= 1'b0;
     else if (pack_ready)
-      s8_valid <= s7_valid;
+      s5_valid <= asm_valid;
   end
 
   always_ff @(posedge gclk) begin
     if (pack_ready) begin
-      s8_bits   <= piece;
-      s8_length <= s7_length;
-      s8_last   <= s7_last;
+      s5_bits   <= piece;
+      s5_length <= asm_fit ? tail_at + {2'b0, asm_tail_length} : tail_at;
+      s5_last   <= asm_fit & asm_last;
     end
   end
 
@@ -730,10 +608,10 @@ module rlgr_coder #(
     .clear       (begin_stream),
     .tag_stream  ({inst_id, 2'(COMPONENT), 2'd0}),
     .parity      (parity),
-    .in_valid    (s8_valid),
-    .in_bits     (s8_bits),
-    .in_len      (s8_length),
-    .in_last     (s8_last),
+    .in_valid    (s5_valid),
+    .in_bits     (s5_bits),
+    .in_len      (s5_length),
+    .in_last     (s5_last),
     .in_ready    (pack_ready),
     .word_valid  (word_valid),
     .word_data   (word_data),
