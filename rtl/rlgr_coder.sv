@@ -114,6 +114,8 @@ module rlgr_coder #(
   assign col_last = (issue_col == last_col(issue_sub));
   assign next_sub = issue_sub + 4'd1;
   assign level_ok = (issue_sub < 4'd3) | ((issue_sub < 4'd6) ? level2_ready : level3_ready);
+  // One read in four cycles at most leaves the lifting engines three port
+  // slots in four. The credit counts words in flight and in the buffer.
   assign issue    = busy & ~issue_end & (credit != 2'd2) & (issue_gap == 2'd0) & level_ok;
 
   assign issue_quant = quant[3*issue_sub +: 3];
@@ -241,18 +243,18 @@ module rlgr_coder #(
   // Pipeline enables
   // ==========================================================================
 
-  // Every stage ahead of the assembler moves on advance. The assembler
-  // holds a long code for several cycles, and the packer stops the tail
-  // through pack_ready.
+  // The stages up to the assembler move together on advance. The assembler
+  // holds a long code for several cycles while the stages ahead wait, and
+  // the packer stops everything through pack_ready.
   logic advance;
   logic pack_ready;
-  logic asm_valid;
-  logic asm_fit;
+  logic code_valid;
+  logic code_fit;
 
-  assign advance = pack_ready & (~asm_valid | asm_fit);
+  assign advance = pack_ready & (~code_valid | code_fit);
 
   // ==========================================================================
-  // Stage 1: coefficient select and magnitude
+  // Coefficient select and magnitude
   // ==========================================================================
 
   logic        head_valid;
@@ -291,7 +293,7 @@ module rlgr_coder #(
   end
 
   // ==========================================================================
-  // Stage 2: quantizer and residual bytes
+  // Quantizer and residual bytes
   // ==========================================================================
 
   logic [15:0] level;
@@ -362,7 +364,7 @@ module rlgr_coder #(
   end
 
   // ==========================================================================
-  // Stage 3: adaptive parameters and code descriptor
+  // Adaptive parameters and code descriptor
   // ==========================================================================
 
   // kp, krp and run close on themselves every cycle. The candidates that
@@ -442,9 +444,8 @@ module rlgr_coder #(
     end
   end
 
-  // Head of the code: a single 0 after a full run, or 1, the run in k bits
-  // and the sign before a value. The end of stream only adds a head after a
-  // zero that leaves a run open, and that head has no sign.
+  // Code head. The end of the stream adds code only after a zero that
+  // leaves a run open, and that head carries the run without a sign.
   logic        head_sign;
   logic        head_end;
   logic [9:0]  run_aligned;
@@ -508,19 +509,18 @@ module rlgr_coder #(
   end
 
   // ==========================================================================
-  // Stage 4: code assembler
+  // Code assembler
   // ==========================================================================
 
-  // A code longer than 32 bits leaves in pieces of head and ones, and the
-  // stages ahead wait until its last piece.
-  logic [11:0] asm_head_bits;
-  logic [3:0]  asm_head_length;
-  logic        asm_first;
-  logic [16:0] asm_unary;
-  logic        asm_gr;
-  logic [9:0]  asm_tail;
-  logic [3:0]  asm_tail_length;
-  logic        asm_last;
+  // A code longer than 32 bits leaves in several pieces of at most 32 bits.
+  logic [11:0] code_head_bits;
+  logic [3:0]  code_head_length;
+  logic        code_first;
+  logic [16:0] code_unary;
+  logic        code_gr;
+  logic [9:0]  code_tail;
+  logic [3:0]  code_tail_length;
+  logic        code_last;
   logic [3:0]  head_now;
   logic [5:0]  room;
   logic        room_short;
@@ -529,40 +529,40 @@ module rlgr_coder #(
 
   // A piece that is not the last holds as many ones as fit beside the head.
   // The tail may still spill into the next piece when the ones run out first.
-  assign head_now   = asm_first ? asm_head_length : 4'd0;
+  assign head_now   = code_first ? code_head_length : 4'd0;
   assign room       = 6'd32 - {2'b0, head_now};
-  assign room_short = (asm_unary[16:6] != 11'd0) || (asm_unary[5:0] >= room);
-  assign ones_now   = (asm_fit || !room_short) ? asm_unary[5:0] : room;
-  assign next_fit   = (asm_unary[16:7] == 10'd0) && ({1'b0, asm_unary[6:0]} + {4'b0, head_now} + {4'b0, asm_tail_length} <= 8'd64);
+  assign room_short = (code_unary[16:6] != 11'd0) || (code_unary[5:0] >= room);
+  assign ones_now   = (code_fit || !room_short) ? code_unary[5:0] : room;
+  assign next_fit   = (code_unary[16:7] == 10'd0) && ({1'b0, code_unary[6:0]} + {4'b0, head_now} + {4'b0, code_tail_length} <= 8'd64);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n)
-      asm_valid <= 1'b0;
+      code_valid <= 1'b0;
     else if (begin_stream)
-      asm_valid <= 1'b0;
+      code_valid <= 1'b0;
     else if (advance)
-      asm_valid <= s3_valid;
+      code_valid <= s3_valid;
   end
 
   always_ff @(posedge gclk) begin
     if (advance) begin
-      asm_head_bits   <= s3_head_bits;
-      asm_head_length <= s3_head_length;
-      asm_first       <= 1'b1;
-      asm_unary       <= s3_unary;
-      asm_gr          <= s3_gr;
-      asm_tail        <= s3_tail;
-      asm_tail_length <= s3_tail_length;
-      asm_fit         <= s3_fit;
-      asm_last        <= s3_last;
-    end else if (pack_ready && asm_valid) begin
-      asm_first <= 1'b0;
-      asm_unary <= asm_unary - {11'd0, ones_now};
-      asm_fit   <= next_fit;
+      code_head_bits   <= s3_head_bits;
+      code_head_length <= s3_head_length;
+      code_first       <= 1'b1;
+      code_unary       <= s3_unary;
+      code_gr          <= s3_gr;
+      code_tail        <= s3_tail;
+      code_tail_length <= s3_tail_length;
+      code_fit         <= s3_fit;
+      code_last        <= s3_last;
+    end else if (pack_ready && code_valid) begin
+      code_first <= 1'b0;
+      code_unary <= code_unary - {11'd0, ones_now};
+      code_fit   <= next_fit;
     end
   end
 
-  // Piece bits: head, then ones up to tail_at, then a 0 and the tail
+  // Piece bits
   logic [5:0]  tail_at;
   logic [31:0] ones_bits;
   logic [31:0] tail_bits;
@@ -570,28 +570,28 @@ module rlgr_coder #(
 
   assign tail_at   = {2'b0, head_now} + ones_now;
   assign ones_bits = (32'hffff_ffff >> head_now) & ~(32'hffff_ffff >> tail_at);
-  assign tail_bits = (asm_fit & asm_gr) ? {1'b0, asm_tail, 21'd0} >> tail_at : 32'd0;
-  assign piece     = {(asm_first ? asm_head_bits : 12'd0), 20'd0} | ones_bits | tail_bits;
+  assign tail_bits = (code_fit & code_gr) ? {1'b0, code_tail, 21'd0} >> tail_at : 32'd0;
+  assign piece     = {(code_first ? code_head_bits : 12'd0), 20'd0} | ones_bits | tail_bits;
 
-  logic        s5_valid;
-  logic [31:0] s5_bits;
-  logic [5:0]  s5_length;
-  logic        s5_last;
+  logic        piece_valid;
+  logic [31:0] piece_bits;
+  logic [5:0]  piece_length;
+  logic        piece_last;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n)
-      s5_valid <= 1'b0;
+      piece_valid <= 1'b0;
     else if (begin_stream)
-      s5_valid <= 1'b0;
+      piece_valid <= 1'b0;
     else if (pack_ready)
-      s5_valid <= asm_valid;
+      piece_valid <= code_valid;
   end
 
   always_ff @(posedge gclk) begin
     if (pack_ready) begin
-      s5_bits   <= piece;
-      s5_length <= asm_fit ? tail_at + {2'b0, asm_tail_length} : tail_at;
-      s5_last   <= asm_fit & asm_last;
+      piece_bits   <= piece;
+      piece_length <= code_fit ? tail_at + {2'b0, code_tail_length} : tail_at;
+      piece_last   <= code_fit & code_last;
     end
   end
 
@@ -608,10 +608,10 @@ module rlgr_coder #(
     .clear       (begin_stream),
     .tag_stream  ({inst_id, 2'(COMPONENT), 2'd0}),
     .parity      (parity),
-    .in_valid    (s5_valid),
-    .in_bits     (s5_bits),
-    .in_len      (s5_length),
-    .in_last     (s5_last),
+    .in_valid    (piece_valid),
+    .in_bits     (piece_bits),
+    .in_len      (piece_length),
+    .in_last     (piece_last),
     .in_ready    (pack_ready),
     .word_valid  (word_valid),
     .word_data   (word_data),
