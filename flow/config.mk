@@ -1,0 +1,116 @@
+# ============================================================================
+# config.mk    ORFS settings of the dabchick_enc macro
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = dabchick_enc
+export DESIGN_NICKNAME = dabchick_enc
+
+ifeq ($(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef),)
+  $(error PDK_ROOT does not hold the ihp-sg13g2 SRAM views)
+endif
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+# The RTL list is the one that sign-off reads from design.json.
+ifeq ($(origin VERILOG_FILES),undefined)
+  ifeq ($(wildcard $(PROJECT_DIR)/design.json),)
+    $(error design.json is missing, so the RTL file list is unknown)
+  endif
+  export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+    'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(PROJECT_DIR)/design.json))
+endif
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# ----------------------------------------------------------------------------
+# Memories and corners
+# ----------------------------------------------------------------------------
+
+SRAM_MASTERS = RM_IHPSG13_1P_1024x64_c2_bm_bist \
+               RM_IHPSG13_1P_512x64_c2_bm_bist \
+               RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Synthesis maps against the slow corner, where the design has to close.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_HIER_SEPARATOR   = .
+export SYNTH_REPEATABLE_BUILD = 1
+
+# The SDC sets its period through a variable, which the platform's scan of
+# the SDC cannot read.
+export ABC_CLOCK_PERIOD_IN_PS = 9433
+
+# Clock gates come from clock_gate.sv alone. No clock gating pass is added
+# to synthesis, and OPENROAD_CLKGATE stays undefined.
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 400 rows of 3.78 um; the core is 2399.04 um wide, which holds three
+# 784.48 um macros side by side with 22.8 um between them.
+export DIE_AREA  = 0 0 2419.2 1512.0
+export CORE_AREA = 10.08 7.56 2409.12 1504.44
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+export MAKE_TRACKS          = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/keepout.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/pin_place.tcl
+
+export MACRO_PLACE_HALO     = 5 5
+export REMOVE_ABC_BUFFERS   = 0
+export SETUP_SLACK_MARGIN   = 0
+export HOLD_SLACK_MARGIN    = 0.05
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on the tree as well.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100

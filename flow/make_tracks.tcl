@@ -1,0 +1,13 @@
+# ============================================================================
+# make_tracks.tcl    Routing tracks on the cell grid
+# ============================================================================
+
+# The platform's tracks miss the cell grid. These follow the site width in x
+# and the row pitch divided by nine in y.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# TopMetal1 at its real pitch of width plus spacing (1.64 + 1.64 um)
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0

@@ -1,0 +1,88 @@
+# ============================================================================
+# flow.mk    ORFS stages, floorplan check and early sign-off
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    := $(CURDIR)/$(BUILD)/flow
+FLOW_VARIANT ?= base
+FLOW_CORES   ?= 6
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dabchick_enc/$(FLOW_VARIANT)
+FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/dabchick_enc/$(FLOW_VARIANT)
+FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+# Every stage runs on exactly FLOW_CORES threads, so repeated runs agree.
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+         NUM_CORES=$(FLOW_CORES)
+
+FLOW_RTL       := $(wildcard rtl/*.sv) $(wildcard design.json)
+FLOW_SDC       := $(wildcard constraints/*.sdc)
+FLOW_SYNTH_IN  := $(FLOW_RTL) $(FLOW_SDC) flow/config.mk
+FLOW_FLOOR_IN  := flow/make_tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
+                  flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl flow/pin_place.tcl
+FLOW_PLACE_IN  := flow/global_connect.tcl
+
+.PHONY: synth floorplan place flow-ci early check-floorplan flow-image
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# A stage reruns from scratch when its own inputs or the stage before it
+# changed, and leaves the earlier databases alone.
+$(FLOW_STAMPS)/synth: $(FLOW_SYNTH_IN)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	mkdir -p $(@D) && touch $@
+
+$(FLOW_STAMPS)/floorplan: $(FLOW_STAMPS)/synth $(FLOW_FLOOR_IN)
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+	touch $@
+
+$(FLOW_STAMPS)/global_place: $(FLOW_STAMPS)/floorplan $(FLOW_PLACE_IN)
+	$(ORFS) clean_place
+	$(ORFS) 3_3_place_gp
+	touch $@
+
+$(FLOW_STAMPS)/place: $(FLOW_STAMPS)/global_place
+	$(ORFS) place
+	touch $@
+
+synth: $(FLOW_STAMPS)/synth
+floorplan: $(FLOW_STAMPS)/floorplan
+place: $(FLOW_STAMPS)/place
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Synthesis through global placement, then the constraint, macro and
+# supply checks that CI holds every landing to.
+FLOW_CI_DATABASE = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-ci: $(FLOW_STAMPS)/global_place
+	FLOW_DATABASE=$(FLOW_CI_DATABASE) FLOW_MODE=func \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_func
+	FLOW_DATABASE=$(FLOW_CI_DATABASE) FLOW_MODE=shift \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_shift
+	FLOW_DATABASE=$(FLOW_CI_DATABASE) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow
+
+CHECK_DATABASE ?= $(FLOW_RESULTS)/3_place.odb
+
+# CHECK_DATABASE may name another database, such as one with a pin moved.
+check-floorplan: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(CHECK_DATABASE)),$(FLOW_STAMPS)/place)
+	FLOW_DATABASE=$(CHECK_DATABASE) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+early: $(FLOW_STAMPS)/place
+	signoff run signoff/dabchick_enc.toml --early $(FLOW_RESULTS)/3_place.odb
+
+# The picture goes through a DEF and KLayout, since the GUI needs a display.
+flow-image: $(FLOW_STAMPS)/place
+	FLOW_DATABASE=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(FLOW_WORK)/placed.def \
+	  openroad -no_init -no_splash -exit flow/write_def.tcl
+	FLOW_DEF=$(FLOW_WORK)/placed.def FLOW_IMAGE=$(FLOW_WORK)/placed.png \
+	  klayout -b -r flow/save_image.py
