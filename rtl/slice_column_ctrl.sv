@@ -226,18 +226,22 @@ module slice_column_ctrl #(
     end
   end
 
+  // Each half of the word has its own mask register, so the mask pins see
+  // register outputs only.
   if (LANES == 4) begin : g_full_mask
     assign port_wmask = {64{1'b1}};
   end else begin : g_half_mask
-    assign port_wmask = port_half ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
-  end
+    logic mask_low;
+    logic mask_high;
 
-  logic port_half;
-
-  always_ff @(posedge gclk) begin
-    if (load & write_op) begin
-      port_half <= write_half;
+    always_ff @(posedge gclk) begin
+      if (load & write_op) begin
+        mask_low  <= ~write_half;
+        mask_high <= write_half;
+      end
     end
+
+    assign port_wmask = {{32{mask_high}}, {32{mask_low}}};
   end
 
   // ==========================================================================
