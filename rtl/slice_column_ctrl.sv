@@ -27,8 +27,11 @@ module slice_column_ctrl #(
   input  logic [16*LANES-1:0] lane_data
 );
 
-  // Writes trail reads by this many slots of one read and one write, which
-  // covers the read latency and the two lifting stages.
+  // Writes trail reads by five slots of one read and one write. A pair is
+  // in the lane four cycles after the grant of the read that completes it,
+  // and its even row is loaded six operations later at the earliest. The
+  // pair that reuses its lane buffer completes four read slots later, after
+  // its odd row has been loaded, so stalls never overwrite a pending pair.
   localparam int LAG = 5;
 
   logic gclk;
@@ -67,8 +70,8 @@ module slice_column_ctrl #(
     endcase
   end
 
-  function automatic logic [9:0] word_address(input logic [1:0] lvl, input logic [6:0] row, input logic [3:0] strip);
-    case (lvl)
+  function automatic logic [9:0] word_address(input logic [1:0] pass_level, input logic [6:0] row, input logic [3:0] strip);
+    case (pass_level)
       2'd2:    word_address = {row[4:0], 1'b0, strip};
       2'd3:    word_address = {row[3:0], 2'b00, strip};
       default: word_address = {row[5:0], strip};
