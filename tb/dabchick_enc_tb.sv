@@ -1,0 +1,1606 @@
+// ============================================================================
+// dabchick_enc_tb.sv    Self-checking testbench of the encoder macro
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dabchick_enc_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int          PIXELS           = 4096;
+  localparam int          MAX_WORDS        = 16384;
+  localparam int          HEADER_WORDS     = 6;
+  localparam int          FILE_WORDS       = HEADER_WORDS + PIXELS + MAX_WORDS;
+  localparam int          HISTORY          = 8;
+  localparam int          READ_SLOTS       = 16;
+  localparam int          READ_LATENCY     = 8;
+  localparam int          FIRST_PASS_BOUND = 12288;
+  localparam int          FLAG_LATENCY     = 16;
+  localparam int          MAX_FAILURES     = 40;
+  localparam longint      NEVER            = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam real         CFG_PERIOD       = 20.0;
+  localparam real         CFG_PHASE        = 7.3;
+  localparam logic [31:0] CASE_MAGIC       = 32'hDAB0_CA5E;
+  localparam logic [31:0] FILL_WORD        = 32'hBAD0_BAD0;
+  localparam logic [31:0] VERSION_VALUE    = 32'hDAB0_0100;
+
+  // Register addresses
+  localparam logic [7:0]  REG_CTRL         = 8'h00;
+  localparam logic [7:0]  REG_INSTANCE_ID  = 8'h01;
+  localparam logic [7:0]  REG_PASSES       = 8'h02;
+  localparam logic [7:0]  REG_QUANT_Y      = 8'h03;
+  localparam logic [7:0]  REG_QUANT_CO     = 8'h04;
+  localparam logic [7:0]  REG_QUANT_CG     = 8'h05;
+  localparam logic [7:0]  REG_STATUS       = 8'h06;
+  localparam logic [7:0]  REG_VERSION      = 8'h07;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic        clk;
+  logic        cfg_clk;
+  logic        rst_n;
+  logic        cfg_rst_n;
+  logic        west_pix_valid;
+  logic [27:0] west_pix_data;
+  logic        west_code_valid;
+  logic [31:0] west_code_data;
+  logic        east_pix_valid;
+  logic [27:0] east_pix_data;
+  logic        east_code_valid;
+  logic [31:0] east_code_data;
+  logic        reg_req;
+  logic        reg_we;
+  logic [7:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        flag_tile_free;
+  logic        flag_error;
+  logic        mbist_en;
+  logic [2:0]  mbist_sel;
+  logic [9:0]  mbist_addr;
+  logic        mbist_wen;
+  logic        mbist_ren;
+  logic [63:0] mbist_wdata;
+  logic [63:0] mbist_rdata;
+  logic        mbist_rvalid;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+  logic        scan_en;
+  logic        test_mode;
+
+  dabchick_enc dut (
+    .clk             (clk),
+    .cfg_clk         (cfg_clk),
+    .rst_n           (rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .west_pix_valid  (west_pix_valid),
+    .west_pix_data   (west_pix_data),
+    .west_code_valid (west_code_valid),
+    .west_code_data  (west_code_data),
+    .east_pix_valid  (east_pix_valid),
+    .east_pix_data   (east_pix_data),
+    .east_code_valid (east_code_valid),
+    .east_code_data  (east_code_data),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .flag_tile_free  (flag_tile_free),
+    .flag_error      (flag_error),
+    .mbist_en        (mbist_en),
+    .mbist_sel       (mbist_sel),
+    .mbist_addr      (mbist_addr),
+    .mbist_wen       (mbist_wen),
+    .mbist_ren       (mbist_ren),
+    .mbist_wdata     (mbist_wdata),
+    .mbist_rdata     (mbist_rdata),
+    .mbist_rvalid    (mbist_rvalid),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name;
+  string       case_directory;
+  real         clk_period;
+  longint      cycle;
+  longint      watchdog_cycles;
+  int          failures;
+  logic [31:0] random_state;
+  logic [1:0]  bench_id;
+  bit          parity_next;
+  bit          checks_on;
+  bit          cfg_checks_on;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= MAX_FAILURES)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (failures == MAX_FAILURES) begin
+      $display("BENCH FAIL %0d failures, run stopped", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    logic [31:0] draw;
+    draw = random_word();
+    return int'(draw % 100) < percent;
+  endfunction
+
+  // Any ID except the instance's own
+  function automatic logic [1:0] other_id();
+    logic [31:0] draw;
+    logic [1:0]  id;
+    draw = random_word();
+    id = 2'(draw % 3);
+    if (id >= bench_id)
+      id = id + 2'd1;
+    return id;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 9.433;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // The configuration clock starts at a phase unrelated to clk
+  initial begin
+    cfg_clk = 1'b0;
+    #(CFG_PHASE);
+    forever #(CFG_PERIOD / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [31:0] file_buffer [FILE_WORDS];
+  logic [23:0] slot_pixels [2][PIXELS];
+  logic [31:0] slot_words  [2][MAX_WORDS];
+  logic [31:0] slot_passes [2];
+  logic [31:0] slot_quant  [2][3];
+  int          slot_first  [2][9];
+  int          slot_count  [2][9];
+  int          slot_total  [2];
+  string       slot_name   [2];
+
+  task automatic load_case(input int slot, input string name);
+    string       path;
+    int          total;
+    int          stream;
+    int          previous;
+    int          upgrade;
+    logic [31:0] word;
+
+    path = {case_directory, "/", name, ".hex"};
+    for (int i = 0; i < FILE_WORDS; i++)
+      file_buffer[i] = FILL_WORD;
+    $readmemh(path, file_buffer);
+    slot_name[slot] = name;
+    if (file_buffer[0] != CASE_MAGIC) begin
+      fail($sformatf("case %s: magic %08h in %s, expected %08h", name, file_buffer[0], path, CASE_MAGIC));
+      return;
+    end
+
+    slot_passes[slot] = file_buffer[1];
+    for (int k = 0; k < 3; k++)
+      slot_quant[slot][k] = file_buffer[2 + k];
+    total = int'(file_buffer[5]);
+    if (total < 3 || total > MAX_WORDS) begin
+      fail($sformatf("case %s: word count %0d out of range", name, total));
+      return;
+    end
+    slot_total[slot] = total;
+
+    for (int i = 0; i < PIXELS; i++) begin
+      word = file_buffer[HEADER_WORDS + i];
+      if (word[31:24] != 8'h00)
+        fail($sformatf("case %s: pixel %0d reads %08h", name, i, word));
+      slot_pixels[slot][i] = word[23:0];
+    end
+
+    // Streams are contiguous and in file order
+    for (int s = 0; s < 9; s++) begin
+      slot_first[slot][s] = 0;
+      slot_count[slot][s] = 0;
+    end
+    previous = -1;
+    for (int i = 0; i < total; i++) begin
+      word = file_buffer[HEADER_WORDS + PIXELS + i];
+      slot_words[slot][i] = word;
+      if (word[31:30] != 2'd0 || word[24] || word[29:28] == 2'd3 || word[27:26] == 2'd3) begin
+        fail($sformatf("case %s: expected word %0d reads %08h", name, i, word));
+        return;
+      end
+      stream = 3 * int'(word[27:26]) + int'(word[29:28]);
+      if (stream != previous) begin
+        if (slot_count[slot][stream] != 0)
+          fail($sformatf("case %s: stream %0d is split", name, stream));
+        if (previous >= 0 && !slot_words[slot][i - 1][25])
+          fail($sformatf("case %s: stream %0d has no last word", name, previous));
+        slot_first[slot][stream] = i;
+        previous = stream;
+      end else if (slot_words[slot][i - 1][25]) begin
+        fail($sformatf("case %s: word %0d follows the last word of its stream", name, i));
+      end
+      slot_count[slot][stream]++;
+    end
+    if (!slot_words[slot][total - 1][25])
+      fail($sformatf("case %s: final stream has no last word", name));
+    if (file_buffer[HEADER_WORDS + PIXELS + total] != FILL_WORD)
+      fail($sformatf("case %s: more words than the count %0d", name, total));
+
+    upgrade = slot_passes[slot][1:0] == 2'd3 ? 2 : int'(slot_passes[slot][1:0]);
+    for (int s = 0; s < 9; s++)
+      if ((slot_count[slot][s] > 0) != (s / 3 <= upgrade))
+        fail($sformatf("case %s: stream %0d present %0d with %0d upgrade passes",
+                       name, s, slot_count[slot][s] > 0, upgrade));
+  endtask
+
+  // ==========================================================================
+  // Pin drivers
+  // ==========================================================================
+
+  // Pixel chain
+  logic [28:0] pixel_queue [$];
+  bit          send_on;
+  int          send_slot;
+  int          send_index;
+  logic [1:0]  send_dest;
+  int          send_density;
+  int          send_start_extra;
+  int          send_last_extra;
+  bit          send_drop_last;
+  longint      send_start_edge;
+  longint      send_end_edge;
+  longint      error_event_edge;
+  int          other_density;
+
+  // Code chain
+  int          upstream_density;
+  bit          upstream_full;
+
+  // SRAM test port
+  typedef struct packed {
+    logic        en;
+    logic        wen;
+    logic        ren;
+    logic [2:0]  sel;
+    logic [9:0]  addr;
+    logic [63:0] wdata;
+    logic        taken;
+  } access_t;
+
+  access_t     access_queue [$];
+  bit          mbist_level;
+  bit          read_pending [READ_SLOTS];
+  logic [63:0] read_expected [READ_SLOTS];
+  logic [12:0] read_place [READ_SLOTS];
+  logic [63:0] memory_model [7][1024];
+
+  // Flag checks by edge window
+  longint      error_free_from;
+  longint      error_free_until;
+  longint      busy_from;
+  longint      busy_until;
+
+  function automatic logic [27:0] other_pixel();
+    logic [31:0] draw;
+    draw = random_word();
+    return {other_id(), draw[31] & draw[30] & draw[29], draw[28] & draw[27] & draw[26], draw[23:0]};
+  endfunction
+
+  function automatic logic [27:0] tile_pixel(int index);
+    logic start;
+    logic last;
+    start = index == 0 || index == send_start_extra;
+    last = (index == PIXELS - 1 && !send_drop_last) || index == send_last_extra;
+    return {send_dest, last, start, slot_pixels[send_slot][index]};
+  endfunction
+
+  function automatic int memory_words(logic [2:0] sel);
+    if (sel <= 3'd2)
+      return 1024;
+    if (sel <= 3'd5)
+      return 512;
+    return 256;
+  endfunction
+
+  always @(negedge clk) begin : pixel_driver
+    logic [28:0] word;
+    logic [31:0] draw;
+    bit          marked;
+
+    marked = 1'b0;
+    draw = random_word();
+    if (pixel_queue.size() > 0) begin
+      word = pixel_queue.pop_front();
+    end else if (send_on && chance(send_density)) begin
+      word = {1'b1, tile_pixel(send_index)};
+      if (send_index == 0)
+        send_start_edge = cycle + 1;
+      if (send_index == send_start_extra || send_index == send_last_extra)
+        marked = 1'b1;
+      if (send_index == PIXELS - 1) begin
+        send_end_edge = cycle + 1;
+        send_on = 1'b0;
+        if (send_drop_last)
+          marked = 1'b1;
+      end
+      send_index++;
+    end else if (other_density > 0 && chance(other_density)) begin
+      word = {1'b1, other_pixel()};
+    end else begin
+      word = {1'b0, draw[27:0]};
+    end
+
+    // A framing fault opens the error window at the edge that samples it
+    if (marked) begin
+      error_event_edge = cycle + 1;
+      error_free_until = cycle + 2;
+    end
+    west_pix_valid = word[28];
+    west_pix_data = word[27:0];
+  end
+
+  always @(negedge clk) begin : code_driver
+    logic [31:0] word;
+    word = random_word();
+    if (upstream_full || (upstream_density > 0 && chance(upstream_density))) begin
+      word[31:30] = other_id();
+      west_code_valid = 1'b1;
+    end else begin
+      west_code_valid = 1'b0;
+    end
+    west_code_data = word;
+  end
+
+  // A taken read is due READ_LATENCY edges after the edge that samples it
+  always @(negedge clk) begin : mbist_driver
+    access_t     access;
+    logic [31:0] draw;
+    int          index;
+    int          slot;
+
+    if (access_queue.size() > 0) begin
+      access = access_queue.pop_front();
+    end else begin
+      draw = random_word();
+      access = '0;
+      access.en = mbist_level;
+      access.sel = draw[2:0];
+      access.addr = draw[12:3];
+      access.wdata = {random_word(), random_word()};
+    end
+    mbist_en = access.en;
+    mbist_sel = access.sel;
+    mbist_addr = access.addr;
+    mbist_wen = access.wen;
+    mbist_ren = access.ren;
+    mbist_wdata = access.wdata;
+
+    if (access.taken && access.en) begin
+      index = int'(access.addr) % memory_words(access.sel);
+      if (access.wen && access.sel != 3'd7)
+        memory_model[access.sel][index] = access.sel == 3'd6 ? {32'd0, access.wdata[31:0]} : access.wdata;
+      if (access.ren) begin
+        slot = int'((cycle + 1 + READ_LATENCY) % READ_SLOTS);
+        read_pending[slot] = 1'b1;
+        read_place[slot] = {access.sel, access.addr};
+        read_expected[slot] = access.sel == 3'd7 ? 64'd0 : memory_model[access.sel][index];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Chain history and output checks
+  // ==========================================================================
+
+  logic        history_pix_valid  [HISTORY];
+  logic [27:0] history_pix_data   [HISTORY];
+  logic        history_code_valid [HISTORY];
+  logic [31:0] history_code_data  [HISTORY];
+  longint      upstream_words;
+  realtime     edge_time;
+  longint      inserted_words;
+
+  // Tile expectation
+  bit          expect_on;
+  int          expect_slot;
+  logic [1:0]  expect_id;
+  logic        expect_parity;
+  int          expect_received [9];
+  int          expect_streams_left;
+  int          expect_first_left;
+  int          tile_words;
+  longint      tile_first_pass_edge;
+  longint      tile_done_edge;
+  longint      abandon_edge;
+  longint      insert_blocked_from;
+  longint      insert_blocked_until;
+
+  always @(posedge clk) begin : input_history
+    int index;
+    cycle = cycle + 1;
+    edge_time = $realtime;
+    index = int'(cycle % HISTORY);
+    history_pix_valid[index] = west_pix_valid;
+    history_pix_data[index] = west_pix_data;
+    history_code_valid[index] = west_code_valid;
+    history_code_data[index] = west_code_data;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  function automatic void arm_tile(int slot, logic [1:0] id);
+    expect_on = 1'b1;
+    expect_slot = slot;
+    expect_id = id;
+    expect_parity = parity_next;
+    parity_next = ~parity_next;
+    expect_streams_left = 0;
+    for (int s = 0; s < 9; s++) begin
+      expect_received[s] = 0;
+      if (slot_count[slot][s] > 0)
+        expect_streams_left++;
+    end
+    expect_first_left = 3;
+    tile_words = 0;
+    tile_first_pass_edge = -1;
+    tile_done_edge = -1;
+  endfunction
+
+  // An inserted word seen at the east outputs, sampled there at edge
+  function automatic void take_word(logic [31:0] word, longint seen_edge);
+    int          stream;
+    int          index;
+    logic [31:0] expected;
+
+    if (seen_edge - 1 >= insert_blocked_from && seen_edge - 1 <= insert_blocked_until) begin
+      fail($sformatf("word %08h inserted during core reset", word));
+      return;
+    end
+    if (!expect_on) begin
+      fail($sformatf("word %08h inserted while no tile is being coded", word));
+      return;
+    end
+    if (word[31:30] != expect_id) begin
+      fail($sformatf("word %08h tagged with id %0d, instance id is %0d", word, word[31:30], expect_id));
+      return;
+    end
+    if (word[29:28] == 2'd3 || word[27:26] == 2'd3) begin
+      fail($sformatf("word %08h has comp %0d pass %0d", word, word[29:28], word[27:26]));
+      return;
+    end
+    stream = 3 * int'(word[27:26]) + int'(word[29:28]);
+    index = expect_received[stream];
+    if (index >= slot_count[expect_slot][stream]) begin
+      fail($sformatf("%s stream (comp %0d, pass %0d): word %0d %08h beyond the %0d expected",
+                     slot_name[expect_slot], word[29:28], word[27:26], index, word,
+                     slot_count[expect_slot][stream]));
+      return;
+    end
+
+    expected = slot_words[expect_slot][slot_first[expect_slot][stream] + index];
+    expected[31:30] = expect_id;
+    expected[24] = expect_parity;
+    if (word != expected)
+      fail($sformatf("%s stream (comp %0d, pass %0d) word %0d: expected %08h, got %08h",
+                     slot_name[expect_slot], word[29:28], word[27:26], index, expected, word));
+    expect_received[stream]++;
+    tile_words++;
+
+    if (expect_received[stream] == slot_count[expect_slot][stream]) begin
+      expect_streams_left--;
+      if (word[27:26] == 2'd0) begin
+        expect_first_left--;
+        if (expect_first_left == 0)
+          tile_first_pass_edge = seen_edge;
+      end
+      if (expect_streams_left == 0) begin
+        tile_done_edge = seen_edge;
+        expect_on = 1'b0;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin : output_monitor
+    int index;
+    int slot;
+
+    if (cycle >= abandon_edge) begin
+      expect_on = 1'b0;
+      abandon_edge = NEVER;
+    end
+
+    if (checks_on) begin
+      // Chains, four cycles from west to east
+      index = int'((cycle - 3) % HISTORY);
+      if (east_pix_valid !== history_pix_valid[index] || east_pix_data !== history_pix_data[index])
+        fail($sformatf("pixel chain: sampled west %0d %07h at edge %0d, east shows %0d %07h",
+                       history_pix_valid[index], history_pix_data[index], cycle - 3,
+                       east_pix_valid, east_pix_data));
+      if (history_code_valid[index]) begin
+        upstream_words++;
+        if (east_code_valid !== 1'b1 || east_code_data !== history_code_data[index])
+          fail($sformatf("code chain: upstream word %08h sampled at edge %0d, east shows %0d %08h",
+                         history_code_data[index], cycle - 3, east_code_valid, east_code_data));
+      end else if (east_code_valid) begin
+        inserted_words++;
+        take_word(east_code_data, cycle + 1);
+      end
+
+      // Test port results
+      slot = int'(cycle % READ_SLOTS);
+      if (read_pending[slot]) begin
+        if (mbist_rvalid !== 1'b1)
+          fail($sformatf("mbist: no rvalid %0d edges after a read of sel %0d address %0d",
+                         READ_LATENCY, read_place[slot][12:10], read_place[slot][9:0]));
+        else if (mbist_rdata !== read_expected[slot])
+          fail($sformatf("mbist: read of sel %0d address %0d gave %016h, expected %016h",
+                         read_place[slot][12:10], read_place[slot][9:0], mbist_rdata, read_expected[slot]));
+        read_pending[slot] = 1'b0;
+      end else if (mbist_rvalid !== 1'b0) begin
+        fail("mbist: rvalid without a taken read 8 edges before");
+      end
+
+      // Flags
+      if (cycle >= error_free_from && cycle < error_free_until && flag_error !== 1'b0) begin
+        fail("flag_error set with no error event");
+        error_free_until = cycle;
+      end
+      if (cycle >= busy_from && cycle < busy_until && flag_tile_free !== 1'b0) begin
+        fail("flag_tile_free high while the instance cannot take a tile");
+        busy_until = cycle;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register port checks
+  // ==========================================================================
+
+  logic [2:0]  cfg_reset_samples;
+  logic        request_sampled;
+  logic        write_sampled;
+  logic        ack_before;
+  longint      transfers;
+
+  always @(posedge cfg_clk) begin : cfg_history
+    cfg_reset_samples = {cfg_reset_samples[1:0], cfg_rst_n};
+    request_sampled = reg_req;
+    write_sampled = reg_we;
+  end
+
+  // The domain works at an edge when cfg_rst_n was sampled high two edges before
+  always @(negedge cfg_clk) begin : cfg_monitor
+    if (cfg_checks_on) begin
+      if (reg_ack === 1'b1) begin
+        transfers++;
+        if (!cfg_reset_samples[2])
+          fail("reg_ack high while the configuration domain is in reset");
+        else if (!request_sampled)
+          fail("reg_ack high without a request");
+        else if (ack_before)
+          fail("reg_ack high for two cycles");
+        else if (write_sampled && reg_rdata !== 32'd0)
+          fail($sformatf("reg_rdata %08h after a write, expected 0", reg_rdata));
+      end else if (reg_ack !== 1'b0) begin
+        fail("reg_ack unknown");
+      end else if (&cfg_reset_samples && request_sampled && !ack_before) begin
+        fail("request not accepted with the configuration domain out of reset");
+      end
+    end
+    ack_before = reg_ack;
+  end
+
+  // ==========================================================================
+  // Register port tasks
+  // ==========================================================================
+
+  realtime     ack_time;
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] result);
+    int waited;
+    @(posedge cfg_clk);
+    #1;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      #1;
+      if (reg_ack === 1'b1)
+        break;
+      waited++;
+      if (waited > 32) begin
+        fail($sformatf("register %02h: no reg_ack", address));
+        break;
+      end
+    end
+    result = reg_rdata;
+    ack_time = $realtime - 1.0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 8'(random_word());
+    reg_wdata = random_word();
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] result;
+    reg_access(1'b1, address, data, result);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] result);
+    reg_access(1'b0, address, 32'd0, result);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] result;
+    reg_read(address, result);
+    if (result !== expected)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, result, expected));
+  endtask
+
+  function automatic logic [2:0] field_limit(logic [2:0] value);
+    return value == 3'd7 ? 3'd6 : value;
+  endfunction
+
+  function automatic logic [31:0] stored_value(logic [7:0] address, logic [31:0] value);
+    logic [31:0] stored;
+    stored = '0;
+    case (address)
+      REG_CTRL, REG_INSTANCE_ID:
+        stored[1:0] = value[1:0];
+      REG_PASSES: begin
+        stored[1:0] = value[1:0] == 2'd3 ? 2'd2 : value[1:0];
+        stored[6:4] = field_limit(value[6:4]);
+        stored[10:8] = field_limit(value[10:8]);
+      end
+      REG_QUANT_Y, REG_QUANT_CO, REG_QUANT_CG:
+        for (int s = 0; s < 10; s++)
+          stored[3 * s +: 3] = field_limit(value[3 * s +: 3]);
+      default:
+        stored = '0;
+    endcase
+    return stored;
+  endfunction
+
+  task automatic write_settings(input int slot);
+    reg_write(REG_PASSES, slot_passes[slot]);
+    reg_write(REG_QUANT_Y, slot_quant[slot][0]);
+    reg_write(REG_QUANT_CO, slot_quant[slot][1]);
+    reg_write(REG_QUANT_CG, slot_quant[slot][2]);
+  endtask
+
+  task automatic program_instance(input int slot, input logic [1:0] id);
+    reg_write(REG_INSTANCE_ID, {30'd0, id});
+    write_settings(slot);
+    busy_until = cycle;
+    reg_write(REG_CTRL, 32'd1);
+  endtask
+
+  task automatic wait_pending_clear(input string what);
+    logic [31:0] status;
+    for (int reads = 0; reads < 400; reads++) begin
+      reg_read(REG_STATUS, status);
+      if (status[31:1] != 0)
+        fail($sformatf("STATUS reads %08h", status));
+      if (!status[0])
+        return;
+    end
+    fail($sformatf("%s: STATUS.PENDING still 1", what));
+  endtask
+
+  // ==========================================================================
+  // Core-side tasks
+  // ==========================================================================
+
+  task automatic clk_wait(input int count);
+    repeat (count) @(posedge clk);
+    #1;
+  endtask
+
+  task automatic cfg_wait(input int count);
+    repeat (count) @(posedge cfg_clk);
+    #1;
+  endtask
+
+  task automatic wait_free(input string what, input int limit);
+    for (int waited = 0; waited < limit; waited++) begin
+      clk_wait(1);
+      if (flag_tile_free === 1'b1)
+        return;
+    end
+    fail($sformatf("%s: flag_tile_free low for %0d cycles", what, limit));
+  endtask
+
+  task automatic wait_ready(input string what);
+    wait_pending_clear(what);
+    wait_free(what, 2000);
+  endtask
+
+  task automatic expect_error(input string what);
+    for (int waited = 0; waited < FLAG_LATENCY; waited++) begin
+      clk_wait(1);
+      if (flag_error === 1'b1)
+        return;
+    end
+    fail($sformatf("%s: flag_error not set within %0d cycles", what, FLAG_LATENCY));
+  endtask
+
+  task automatic clear_error(input string what);
+    reg_write(REG_CTRL, 32'd3);
+    wait_pending_clear(what);
+    clk_wait(4);
+    if (flag_error !== 1'b0)
+      fail($sformatf("%s: flag_error not cleared by a copy with CLEAR_ERROR", what));
+    reg_write(REG_CTRL, 32'd1);
+    wait_pending_clear(what);
+    error_free_from = cycle;
+    error_free_until = NEVER;
+  endtask
+
+  task automatic send_tile(input int slot, input logic [1:0] dest, input int density, input bit arm);
+    if (arm)
+      arm_tile(slot, dest);
+    send_slot = slot;
+    send_dest = dest;
+    send_density = density;
+    send_index = 0;
+    send_start_extra = -1;
+    send_last_extra = -1;
+    send_drop_last = 1'b0;
+    send_on = 1'b1;
+  endtask
+
+  task automatic wait_sent();
+    while (send_on)
+      clk_wait(1);
+  endtask
+
+  task automatic wait_done(input string what, input int limit);
+    for (int waited = 0; waited < limit && expect_on; waited++)
+      clk_wait(1);
+    if (expect_on) begin
+      for (int s = 0; s < 9; s++)
+        if (expect_received[s] != slot_count[expect_slot][s])
+          $display("  stream (comp %0d, pass %0d): %0d of %0d words", s % 3, s / 3,
+                   expect_received[s], slot_count[expect_slot][s]);
+      fail($sformatf("%s: tile %s incomplete after %0d cycles", what, slot_name[expect_slot], limit));
+      expect_on = 1'b0;
+    end
+  endtask
+
+  // Pixels from the queue are sampled at consecutive edges, the first returned
+  function automatic longint queue_pixel(logic [1:0] dest, logic start, logic last, logic [23:0] rgb);
+    pixel_queue.push_back({1'b1, dest, last, start, rgb});
+    return cycle + longint'(pixel_queue.size());
+  endfunction
+
+  // Core reset of six cycles, applied after the current edge.
+  // Insertion stops from edge 2 and resumes at edge 3 after release.
+  task automatic core_reset(output longint release_edge);
+    longint first;
+    first = cycle + 1;
+    rst_n = 1'b0;
+    abandon_edge = first + 1;
+    insert_blocked_from = first + 1;
+    insert_blocked_until = NEVER;
+    busy_from = first + 3;
+    busy_until = NEVER;
+    error_free_from = first + 3;
+    error_free_until = NEVER;
+    parity_next = 1'b0;
+    clk_wait(5);
+    rst_n = 1'b1;
+    release_edge = cycle + 1;
+    insert_blocked_until = release_edge + 1;
+    busy_until = release_edge + 2;
+  endtask
+
+  // Flag rise after a core reset; the bound is this bench's own rule
+  task automatic wait_free_after_reset(input longint release_edge);
+    int limit;
+    limit = int'(release_edge + 2 - cycle) + int'(10.0 * CFG_PERIOD / clk_period) + 20;
+    if (limit < 40)
+      limit = 40;
+    wait_free("first copy after core reset", limit);
+  endtask
+
+  task automatic power_up();
+    fork
+      begin
+        cfg_wait(4);
+        cfg_checks_on = 1'b1;
+        cfg_wait(1);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        clk_wait(12);
+        checks_on = 1'b1;
+        busy_from = cycle;
+        busy_until = NEVER;
+        clk_wait(4);
+        rst_n = 1'b1;
+      end
+    join
+    clk_wait(40);
+  endtask
+
+  task automatic finish_run();
+    if (expect_on)
+      fail($sformatf("tile %s still has words outstanding", slot_name[expect_slot]));
+    $display("run %s: %0d cycles, %0d inserted words, %0d upstream words, %0d register transfers",
+             test_name, cycle, inserted_words, upstream_words, transfers);
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", failures);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    string  names [4];
+    longint worst;
+    longint cycles;
+    real    load_start;
+    int     slot;
+
+    names = '{"rate24", "edges_mixed", "noise_q6", "photo_q2"};
+    bench_id = 2'd2;
+    worst = 0;
+    load_case(0, names[0]);
+    power_up();
+    program_instance(0, bench_id);
+    wait_ready("first settings");
+    load_start = $realtime;
+
+    for (int k = 0; k < 4; k++) begin
+      slot = k % 2;
+      send_tile(slot, bench_id, 100, 1'b1);
+      wait_sent();
+
+      // Settings of the next tile go in while this one is coded
+      if (k < 3) begin
+        load_case(1 - slot, names[k + 1]);
+        write_settings(1 - slot);
+      end
+      wait_done(names[k], 60000);
+      cycles = tile_first_pass_edge - send_start_edge;
+      $display("tile %s: first pass %0d cycles, all streams %0d cycles, %0d words",
+               names[k], cycles, tile_done_edge - send_start_edge, tile_words);
+      if (cycles > worst)
+        worst = cycles;
+      if (k < 3)
+        wait_ready(names[k + 1]);
+    end
+
+    $display("FIGURE first_pass_cycles %0d", worst);
+    $display("FIGURE load_start_ns %0d", longint'(load_start));
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
+    if (worst > FIRST_PASS_BOUND)
+      fail($sformatf("first pass took %0d cycles, bound %0d", worst, FIRST_PASS_BOUND));
+  endtask
+
+  // ==========================================================================
+  // Run: passthrough
+  // ==========================================================================
+
+  task automatic run_passthrough();
+    string names [2];
+    names = '{"small_a", "flat"};
+    bench_id = 2'd1;
+    load_case(0, names[0]);
+    load_case(1, names[1]);
+    power_up();
+    other_density = 30;
+    upstream_density = 30;
+    program_instance(0, bench_id);
+    wait_ready("small_a settings");
+
+    send_tile(0, bench_id, 55, 1'b1);
+    wait_sent();
+    write_settings(1);
+    wait_done(names[0], 80000);
+    wait_ready("flat settings");
+
+    send_tile(1, bench_id, 40, 1'b1);
+    wait_sent();
+    wait_done(names[1], 80000);
+    clk_wait(20);
+    if (upstream_words < 1000)
+      fail($sformatf("only %0d upstream words passed", upstream_words));
+  endtask
+
+  // ==========================================================================
+  // Run: contention
+  // ==========================================================================
+
+  task automatic run_contention();
+    longint inserted_before;
+    bench_id = 2'd3;
+    load_case(0, "rate24");
+    power_up();
+    program_instance(0, bench_id);
+    wait_ready("rate24 settings");
+
+    send_tile(0, bench_id, 100, 1'b1);
+    upstream_density = 10;
+    for (int waited = 0; waited < 20000 && tile_words < 200; waited++)
+      clk_wait(1);
+    if (tile_words < 200)
+      fail("too few code words before the chain was blocked");
+
+    // Chain held full; nothing may be inserted
+    upstream_full = 1'b1;
+    clk_wait(4);
+    inserted_before = inserted_words;
+    clk_wait(6000);
+    if (inserted_words != inserted_before)
+      fail("words inserted into a full chain");
+    if (!expect_on)
+      fail("tile finished while the chain was full");
+    upstream_full = 1'b0;
+    upstream_density = 20;
+    wait_done("rate24", 60000);
+    $display("tile rate24: all streams %0d cycles with the chain blocked for 6000",
+             tile_done_edge - send_start_edge);
+  endtask
+
+  // ==========================================================================
+  // Run: regport
+  // ==========================================================================
+
+  task automatic run_regport();
+    logic [7:0]  addresses [6];
+    logic [7:0]  unlisted [7];
+    logic [31:0] patterns [4];
+    logic [31:0] result;
+    realtime     deadline;
+    int          acks;
+
+    addresses = '{REG_CTRL, REG_INSTANCE_ID, REG_PASSES, REG_QUANT_Y, REG_QUANT_CO, REG_QUANT_CG};
+    unlisted = '{8'h08, 8'h09, 8'h0F, 8'h10, 8'h55, 8'h80, 8'hFF};
+    bench_id = 2'd1;
+    load_case(0, "small_b");
+    load_case(1, "small_a");
+    power_up();
+
+    // Reset values
+    foreach (addresses[i])
+      reg_expect(addresses[i], 32'd0, "reset value");
+    reg_expect(REG_STATUS, 32'd0, "reset value");
+    reg_expect(REG_VERSION, VERSION_VALUE, "VERSION");
+    foreach (unlisted[i])
+      reg_expect(unlisted[i], 32'd0, "unlisted address");
+
+    // Writes, saturation and read-back
+    busy_until = cycle;
+    patterns = '{32'hFFFF_FFFF, 32'h3FFF_FFFF, 32'h2492_4924, random_word()};
+    foreach (patterns[p])
+      foreach (addresses[i]) begin
+        reg_write(addresses[i], patterns[p] ^ {24'd0, addresses[i]});
+        reg_expect(addresses[i], stored_value(addresses[i], patterns[p] ^ {24'd0, addresses[i]}), "read-back");
+      end
+    foreach (addresses[i]) begin
+      patterns[0] = random_word();
+      reg_write(addresses[i], patterns[0]);
+      reg_expect(addresses[i], stored_value(addresses[i], patterns[0]), "read-back");
+    end
+    reg_write(REG_PASSES, 32'h0000_0003);
+    reg_expect(REG_PASSES, 32'h0000_0002, "UPGRADE 3");
+    reg_write(REG_QUANT_CO, 32'h0000_0007);
+    reg_expect(REG_QUANT_CO, 32'h0000_0006, "quantizer 7");
+    reg_write(REG_CTRL, 32'd0);
+    wait_pending_clear("read-back writes");
+
+    // Read-only registers and unlisted addresses
+    reg_write(REG_VERSION, 32'h1234_5678);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(8'h08, 32'hFFFF_FFFF);
+    reg_write(8'hFF, 32'h5555_5555);
+    reg_expect(REG_STATUS, 32'd0, "PENDING after writes to read-only and unlisted addresses");
+    reg_expect(REG_VERSION, VERSION_VALUE, "VERSION after a write");
+    reg_expect(8'h08, 32'd0, "unlisted address after a write");
+    reg_expect(8'hFF, 32'd0, "unlisted address after a write");
+
+    // Request held high, one transfer every two cycles
+    @(posedge cfg_clk);
+    #1;
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = REG_VERSION;
+    acks = 0;
+    for (int i = 0; i < 16; i++) begin
+      cfg_wait(1);
+      if (reg_ack !== (i % 2 == 0))
+        fail($sformatf("held request: reg_ack %0d in cycle %0d", reg_ack, i));
+      if (reg_ack === 1'b1) begin
+        acks++;
+        if (reg_rdata !== VERSION_VALUE)
+          fail($sformatf("held request: reads %08h", reg_rdata));
+      end
+    end
+    reg_we = 1'b1;
+    reg_addr = REG_QUANT_Y;
+    reg_wdata = 32'h0000_0249;
+    cfg_wait(6);
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    cfg_wait(1);
+    if (acks != 8)
+      fail($sformatf("held request: %0d transfers in 16 cycles", acks));
+    reg_expect(REG_QUANT_Y, 32'h0000_0249, "held write");
+
+    // PENDING rises with a write and falls after the copy
+    wait_pending_clear("held write");
+    reg_write(REG_QUANT_CG, 32'h0000_0001);
+    reg_expect(REG_STATUS, 32'd1, "PENDING after a write");
+    wait_pending_clear("PENDING after a write");
+
+    // Settings of small_b, read back as stored
+    program_instance(0, 2'd1);
+    reg_expect(REG_PASSES, stored_value(REG_PASSES, slot_passes[0]), "small_b PASSES");
+    for (int k = 0; k < 3; k++)
+      reg_expect(REG_QUANT_Y + 8'(k), stored_value(REG_QUANT_Y + 8'(k), slot_quant[0][k]), "small_b quantizers");
+    wait_ready("small_b settings");
+
+    // New ID, tile at the first edge the copy bound allows
+    bench_id = 2'd2;
+    reg_write(REG_INSTANCE_ID, 32'd2);
+    deadline = ack_time + 5.0 * CFG_PERIOD + 10.0 * clk_period;
+    reg_expect(REG_STATUS, 32'd1, "PENDING after the ID write");
+    clk_wait(1);
+    while (edge_time + clk_period < deadline - 0.01)
+      clk_wait(1);
+    send_tile(0, 2'd2, 100, 1'b1);
+    clk_wait(8);
+    if (flag_tile_free !== 1'b0)
+      fail("tile sent at the copy bound after an ID write was not taken");
+
+    // Writes during the tile wait for its end
+    clk_wait(200);
+    reg_expect(REG_STATUS, 32'd0, "PENDING after the copy");
+    bench_id = 2'd3;
+    reg_write(REG_INSTANCE_ID, 32'd3);
+    write_settings(1);
+    reg_expect(REG_INSTANCE_ID, 32'd3, "ID written during a tile");
+    wait_sent();
+    clk_wait(3000);
+    reg_expect(REG_STATUS, 32'd1, "PENDING while a tile is coded");
+    wait_done("small_b", 60000);
+    wait_ready("small_a settings");
+    send_tile(1, 2'd3, 100, 1'b1);
+    wait_sent();
+    wait_done("small_a", 60000);
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset
+  // ==========================================================================
+
+  task automatic run_core_reset();
+    longint      release_edge;
+    logic [31:0] written [6];
+    logic [7:0]  addresses [6];
+    logic [31:0] draw;
+
+    addresses = '{REG_CTRL, REG_INSTANCE_ID, REG_PASSES, REG_QUANT_Y, REG_QUANT_CO, REG_QUANT_CG};
+    bench_id = 2'd1;
+    load_case(0, "edges_mixed");
+    power_up();
+    program_instance(0, bench_id);
+    written[0] = 32'd1;
+    written[1] = {30'd0, bench_id};
+    written[2] = stored_value(REG_PASSES, slot_passes[0]);
+    for (int k = 0; k < 3; k++)
+      written[3 + k] = stored_value(REG_QUANT_Y + 8'(k), slot_quant[0][k]);
+    wait_ready("edges_mixed settings");
+    other_density = 25;
+    upstream_density = 25;
+
+    send_tile(0, bench_id, 70, 1'b1);
+    wait_sent();
+    for (int waited = 0; waited < 30000 && tile_words < 150; waited++)
+      clk_wait(1);
+    if (tile_words < 150)
+      fail("tile sent no words before the core reset");
+    $display("core reset after %0d words of the tile", tile_words);
+
+    // Start pixels sampled at release edges 1 to 4 are refused without error
+    core_reset(release_edge);
+    for (int i = 0; i < 4; i++) begin
+      draw = random_word();
+      void'(queue_pixel(bench_id, 1'b1, 1'b0, draw[23:0]));
+    end
+    clk_wait(1);
+    if (flag_error !== 1'b0)
+      fail("flag_error set after the core reset");
+    wait_free_after_reset(release_edge);
+
+    // Register file kept, a copy without any write
+    foreach (addresses[i])
+      reg_expect(addresses[i], written[i], "register file after core reset");
+    reg_expect(REG_STATUS, 32'd0, "PENDING after core reset");
+
+    send_tile(0, bench_id, 70, 1'b1);
+    wait_sent();
+    wait_done("edges_mixed after core reset", 80000);
+  endtask
+
+  // ==========================================================================
+  // Run: cfg_reset
+  // ==========================================================================
+
+  // cfg_rst_n falls after this cfg_clk edge; a request is raised with its rise
+  task automatic cfg_reset_pulse(input int length, input logic [7:0] address, input bit hold);
+    cfg_rst_n = 1'b0;
+    if (hold) begin
+      reg_req = 1'b1;
+      reg_we = 1'b0;
+      reg_addr = address;
+    end
+    cfg_wait(length);
+    cfg_rst_n = 1'b1;
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = address;
+    cfg_wait(2);
+    if (reg_ack !== 1'b0)
+      fail("reg_ack high before the configuration domain left reset");
+    cfg_wait(1);
+    if (reg_ack !== 1'b1)
+      fail("request held from the release of cfg_rst_n not accepted at the second edge after");
+    else if (reg_rdata !== 32'd0)
+      fail($sformatf("register %02h reads %08h after configuration reset", address, reg_rdata));
+    reg_req = 1'b0;
+  endtask
+
+  task automatic probe_start(input int slot, input logic [1:0] dest, output bit taken);
+    clk_wait(1);
+    void'(queue_pixel(dest, 1'b1, 1'b0, slot_pixels[slot][0]));
+    clk_wait(FLAG_LATENCY);
+    taken = flag_tile_free === 1'b0;
+  endtask
+
+  task automatic run_cfg_reset();
+    logic [7:0] addresses [6];
+    int         gaps [5];
+    bit         verified;
+    bit         taken;
+    longint     release_edge;
+
+    addresses = '{REG_CTRL, REG_INSTANCE_ID, REG_PASSES, REG_QUANT_Y, REG_QUANT_CO, REG_QUANT_CG};
+    bench_id = 2'd2;
+    load_case(0, "photo_q2");
+    power_up();
+    program_instance(0, 2'd2);
+    wait_ready("photo_q2 settings");
+    other_density = 20;
+    upstream_density = 20;
+
+    // Reset while a tile is coded, with a read held through it
+    send_tile(0, 2'd2, 80, 1'b1);
+    wait_sent();
+    clk_wait(1500);
+    cfg_wait(1);
+    cfg_reset_pulse(5, REG_CTRL, 1'b1);
+    foreach (addresses[i])
+      reg_expect(addresses[i], 32'd0, "register after configuration reset");
+    reg_expect(REG_STATUS, 32'd0, "STATUS after configuration reset");
+    reg_expect(REG_VERSION, VERSION_VALUE, "VERSION after configuration reset");
+    wait_done("photo_q2 through configuration reset", 60000);
+
+    // Shadow kept: free again with no copy
+    wait_free("after the tile", 200);
+    for (int i = 0; i < 100; i++) begin
+      clk_wait(1);
+      if (flag_tile_free !== 1'b1) begin
+        fail("flag_tile_free fell after the tile with no write");
+        break;
+      end
+    end
+
+    // Reset during a copy of a new ID
+    other_density = 0;
+    gaps = '{0, 1, 2, 4, 7};
+    verified = 1'b0;
+    foreach (gaps[g]) begin
+      program_instance(0, 2'd2);
+      wait_ready("settings before the copy");
+      reg_write(REG_INSTANCE_ID, 32'd1);
+      cfg_wait(gaps[g]);
+      cfg_reset_pulse(3, REG_INSTANCE_ID, 1'b0);
+      wait_pending_clear("copy cut by configuration reset");
+      clk_wait(100);
+
+      if (flag_tile_free !== 1'b1) begin
+        $display("configuration reset %0d cycles after the write: defaults", gaps[g]);
+        busy_from = cycle;
+        busy_until = cycle + 64;
+        clk_wait(64);
+        continue;
+      end
+      bench_id = 2'd1;
+      probe_start(0, 2'd1, taken);
+      if (!taken) begin
+        bench_id = 2'd2;
+        probe_start(0, 2'd2, taken);
+      end
+      if (!taken) begin
+        fail($sformatf("configuration reset %0d cycles after the write: enabled, but neither ID 1 nor 2 takes a tile",
+                       gaps[g]));
+        continue;
+      end
+      $display("configuration reset %0d cycles after the write: ID %0d", gaps[g], bench_id);
+
+      // One tile checks every field of the shadow, the others are cut short
+      if (!verified) begin
+        arm_tile(0, bench_id);
+        send_slot = 0;
+        send_dest = bench_id;
+        send_density = 100;
+        send_index = 1;
+        send_start_extra = -1;
+        send_last_extra = -1;
+        send_drop_last = 1'b0;
+        send_on = 1'b1;
+        wait_sent();
+        wait_done("photo_q2 after the cut copy", 60000);
+        verified = 1'b1;
+      end else begin
+        // The copy after this reset takes the default file, so the instance stays disabled
+        core_reset(release_edge);
+        clk_wait(100);
+        if (flag_tile_free !== 1'b0)
+          fail("flag_tile_free high after a core reset with a default register file");
+      end
+    end
+    upstream_density = 0;
+  endtask
+
+  // ==========================================================================
+  // Run: errors
+  // ==========================================================================
+
+  task automatic abort_tile();
+    longint release_edge;
+    send_on = 1'b0;
+    clk_wait(2);
+    core_reset(release_edge);
+    clk_wait(1);
+    if (flag_error !== 1'b0)
+      fail("flag_error not cleared by the core reset");
+    wait_free_after_reset(release_edge);
+  endtask
+
+  task automatic run_errors();
+    longint event_edge;
+    logic [31:0] draw;
+
+    bench_id = 2'd3;
+    load_case(0, "extremes_q0");
+    power_up();
+    program_instance(0, bench_id);
+    wait_ready("extremes_q0 settings");
+
+    // Disabled instance ignores a tile
+    reg_write(REG_CTRL, 32'd0);
+    wait_pending_clear("disable");
+    clk_wait(4);
+    if (flag_tile_free !== 1'b0)
+      fail("flag_tile_free high while disabled");
+    for (int i = 0; i < 64; i++)
+      void'(queue_pixel(bench_id, i == 0, i == 63, slot_pixels[0][i]));
+    void'(queue_pixel(bench_id, 1'b0, 1'b0, 24'h123456));
+    clk_wait(120);
+    reg_write(REG_CTRL, 32'd1);
+    wait_ready("enable");
+
+    // E3 stray pixel
+    event_edge = queue_pixel(bench_id, 1'b0, 1'b0, 24'h00FF00);
+    error_free_until = event_edge + 1;
+    expect_error("E3 pixel without start");
+    clear_error("E3");
+
+    // E2 start pixel during test access
+    mbist_level = 1'b1;
+    clk_wait(4);
+    event_edge = queue_pixel(bench_id, 1'b1, 1'b0, slot_pixels[0][0]);
+    error_free_until = event_edge + 1;
+    expect_error("E2 start pixel while mbist_en is high");
+    mbist_level = 1'b0;
+    clear_error("E2");
+    wait_free("after E2", 200);
+
+    // E4 second start inside a tile
+    send_tile(0, bench_id, 100, 1'b1);
+    send_start_extra = 5;
+    clk_wait(12);
+    expect_error("E4 start on pixel 5");
+    abort_tile();
+
+    // E5 early last
+    send_tile(0, bench_id, 100, 1'b1);
+    send_last_extra = 7;
+    clk_wait(14);
+    expect_error("E5 last on pixel 7");
+    abort_tile();
+
+    // E5 missing last, framing still counted
+    send_tile(0, bench_id, 100, 1'b1);
+    send_drop_last = 1'b1;
+    wait_sent();
+    expect_error("E5 no last on pixel 4095");
+    if (flag_tile_free !== 1'b0)
+      fail("tile without a last pixel not closed by the count");
+    abort_tile();
+
+    // E1 start while coding, tile coded in full
+    send_tile(0, bench_id, 100, 1'b1);
+    wait_sent();
+    clk_wait(300);
+    draw = random_word();
+    event_edge = queue_pixel(bench_id, 1'b1, 1'b0, draw[23:0]);
+    error_free_until = event_edge + 1;
+    expect_error("E1 start pixel during a tile");
+    wait_done("extremes_q0", 80000);
+    $display("tile extremes_q0: first pass %0d cycles, all streams %0d cycles, %0d words",
+             tile_first_pass_edge - send_start_edge, tile_done_edge - send_start_edge, tile_words);
+    clear_error("E1");
+    wait_free("after E1", 200);
+  endtask
+
+  // ==========================================================================
+  // Run: mbist
+  // ==========================================================================
+
+  function automatic access_t test_access(logic en, logic write, logic [2:0] sel, logic [9:0] addr,
+                                          logic [63:0] data, logic taken);
+    access_t access;
+    access.en = en;
+    access.wen = write;
+    access.ren = !write;
+    access.sel = sel;
+    access.addr = addr;
+    access.wdata = data;
+    access.taken = taken;
+    return access;
+  endfunction
+
+  task automatic wait_accesses();
+    while (access_queue.size() > 0)
+      clk_wait(1);
+    clk_wait(READ_LATENCY + 4);
+  endtask
+
+  task automatic run_mbist();
+    logic [9:0]  addresses [4];
+    longint      event_edge;
+    longint      release_edge;
+    int          top;
+
+    bench_id = 2'd1;
+    load_case(0, "smooth_q0");
+    power_up();
+    program_instance(0, bench_id);
+    wait_ready("smooth_q0 settings");
+
+    // Access at the first edge that samples mbist_en
+    clk_wait(1);
+    mbist_level = 1'b1;
+    access_queue.push_back(test_access(1'b1, 1'b1, 3'd0, 10'd0, {random_word(), random_word()}, 1'b1));
+    access_queue.push_back(test_access(1'b1, 1'b0, 3'd0, 10'd0, 64'd0, 1'b1));
+    busy_from = cycle + 4;
+    busy_until = NEVER;
+
+    // Patterns on every memory, back to back
+    for (int sel = 0; sel < 8; sel++) begin
+      top = sel == 7 ? 1023 : memory_words(3'(sel)) - 1;
+      addresses = '{10'd1, 10'(top), 10'h155 & 10'(top), 10'h2AA & 10'(top)};
+      foreach (addresses[i])
+        access_queue.push_back(test_access(1'b1, 1'b1, 3'(sel), addresses[i], {random_word(), random_word()}, 1'b1));
+      foreach (addresses[i])
+        access_queue.push_back(test_access(1'b1, 1'b0, 3'(sel), addresses[i], 64'd0, 1'b1));
+      access_queue.push_back(test_access(1'b1, 1'b1, 3'(sel), 10'd7, 64'hFFFF_FFFF_FFFF_FFFF, 1'b1));
+      access_queue.push_back(test_access(1'b1, 1'b0, 3'(sel), 10'd7, 64'd0, 1'b1));
+      access_queue.push_back(test_access(1'b1, 1'b1, 3'(sel), 10'd7, 64'd0, 1'b1));
+      access_queue.push_back(test_access(1'b1, 1'b0, 3'(sel), 10'd7, 64'd0, 1'b1));
+      if (sel >= 3 && sel <= 6) begin
+        access_queue.push_back(test_access(1'b1, 1'b1, 3'(sel), 10'(top + 1 + 9), {random_word(), random_word()}, 1'b1));
+        access_queue.push_back(test_access(1'b1, 1'b0, 3'(sel), 10'd9, 64'd0, 1'b1));
+      end
+    end
+    wait_accesses();
+
+    // Reads after a pause, and spaced reads
+    for (int sel = 0; sel < 7; sel++) begin
+      access_queue.push_back(test_access(1'b1, 1'b0, 3'(sel), 10'd1, 64'd0, 1'b1));
+      access_queue.push_back(test_access(1'b1, 1'b0, 3'(sel), 10'(memory_words(3'(sel)) - 1), 64'd0, 1'b1));
+      access_queue.push_back(test_access(1'b1, 1'b0, 3'd7, 10'd0, 64'd0, 1'b0));
+      access_queue[access_queue.size() - 1].ren = 1'b0;
+    end
+    wait_accesses();
+
+    // Access in the first cycle after a core reset ends, sampled at release edge 4
+    core_reset(release_edge);
+    busy_until = NEVER;
+    while (cycle + 1 < release_edge + 3)
+      clk_wait(1);
+    access_queue.push_back(test_access(1'b1, 1'b1, 3'd2, 10'd77, {random_word(), random_word()}, 1'b1));
+    access_queue.push_back(test_access(1'b1, 1'b0, 3'd2, 10'd77, 64'd0, 1'b1));
+    wait_accesses();
+    mbist_level = 1'b0;
+    busy_until = cycle;
+    wait_free_after_reset(release_edge);
+
+    // E2 with the start pixel sampled together with mbist_en
+    clk_wait(1);
+    access_queue.push_back(test_access(1'b1, 1'b0, 3'd6, 10'd0, 64'd0, 1'b1));
+    access_queue[0].ren = 1'b0;
+    mbist_level = 1'b1;
+    event_edge = queue_pixel(bench_id, 1'b1, 1'b0, slot_pixels[0][0]);
+    error_free_until = event_edge + 1;
+    expect_error("E2 start pixel at the edge that samples mbist_en");
+    clk_wait(20);
+    mbist_level = 1'b0;
+    wait_free("after E2", 200);
+    clear_error("E2 together");
+
+    // E2 with the start pixel after mbist_en
+    mbist_level = 1'b1;
+    clk_wait(3);
+    event_edge = queue_pixel(bench_id, 1'b1, 1'b0, slot_pixels[0][0]);
+    error_free_until = event_edge + 1;
+    expect_error("E2 start pixel after mbist_en");
+    clk_wait(20);
+    mbist_level = 1'b0;
+    wait_free("after E2", 200);
+    clear_error("E2 after");
+
+    // mbist_en rises one edge after the start pixel: tile taken, accesses dropped
+    wait_free("before the tile", 200);
+    send_tile(0, bench_id, 100, 1'b1);
+    clk_wait(1);
+    event_edge = cycle + 1;
+    error_free_until = event_edge + 1;
+    for (int i = 0; i < 7; i++) begin
+      access_queue.push_back(test_access(1'b1, 1'b0, 3'(i), 10'd3, 64'd0, 1'b0));
+      access_queue.push_back(test_access(1'b1, 1'b1, 3'(i), 10'd0, {random_word(), random_word()}, 1'b0));
+      access_queue.push_back(test_access(1'b1, 1'b1, 3'(i), 10'd1, {random_word(), random_word()}, 1'b0));
+    end
+    mbist_level = 1'b1;
+    expect_error("E6 access during a tile");
+    clk_wait(200);
+    for (int i = 0; i < 7; i++)
+      access_queue.push_back(test_access(1'b1, 1'b1, 3'(i), 10'd5, {random_word(), random_word()}, 1'b0));
+    clk_wait(20);
+    mbist_level = 1'b0;
+    wait_sent();
+    wait_done("smooth_q0 with test accesses dropped", 60000);
+    clear_error("E6");
+    wait_free("after the tile", 200);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    cycle = 0;
+    failures = 0;
+    random_state = 32'h2545_F491;
+    bench_id = 2'd0;
+    parity_next = 1'b0;
+    checks_on = 1'b0;
+    cfg_checks_on = 1'b0;
+    upstream_words = 0;
+    inserted_words = 0;
+    transfers = 0;
+    ack_before = 1'b0;
+    ack_time = 0.0;
+
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 8'd0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 8'd0;
+    reg_wdata = 32'd0;
+    west_pix_valid = 1'b0;
+    west_pix_data = 28'd0;
+    west_code_valid = 1'b0;
+    west_code_data = 32'd0;
+    mbist_en = 1'b0;
+    mbist_sel = 3'd0;
+    mbist_addr = 10'd0;
+    mbist_wen = 1'b0;
+    mbist_ren = 1'b0;
+    mbist_wdata = 64'd0;
+
+    send_on = 1'b0;
+    send_index = 0;
+    send_start_extra = -1;
+    send_last_extra = -1;
+    send_drop_last = 1'b0;
+    send_start_edge = 0;
+    send_end_edge = 0;
+    error_event_edge = 0;
+    other_density = 0;
+    upstream_density = 0;
+    upstream_full = 1'b0;
+    mbist_level = 1'b0;
+    for (int i = 0; i < READ_SLOTS; i++)
+      read_pending[i] = 1'b0;
+    expect_on = 1'b0;
+    abandon_edge = NEVER;
+    insert_blocked_from = NEVER;
+    insert_blocked_until = NEVER;
+    error_free_from = 0;
+    error_free_until = NEVER;
+    busy_from = NEVER;
+    busy_until = NEVER;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_directory))
+      case_directory = "tests/cases";
+    watchdog_cycles = test_name == "workload" ? 160000 : 120000;
+    $display("run %s, clk period %0.3f ns", test_name, clk_period);
+
+    case (test_name)
+      "workload":    run_workload();
+      "passthrough": run_passthrough();
+      "contention":  run_contention();
+      "regport":     run_regport();
+      "core_reset":  run_core_reset();
+      "cfg_reset":   run_cfg_reset();
+      "errors":      run_errors();
+      "mbist":       run_mbist();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    clk_wait(READ_LATENCY + 8);
+    finish_run();
+  end
+
+endmodule
