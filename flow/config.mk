@@ -59,6 +59,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# Flat synthesis names every register after its RTL signal, which scan,
+# gate-level simulation and ECO scripts rely on. No retiming is run.
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_HIER_SEPARATOR   = .
@@ -75,8 +77,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 9433
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 400 rows of 3.78 um; the core is 2399.04 um wide, which holds three
-# 784.48 um macros side by side with 22.8 um between them.
+# The die holds 400 rows of 3.78 um. The core is 2399.04 um wide, so three
+# 784.48 um macros fit side by side with 22.8 um between them.
 export DIE_AREA  = 0 0 2419.2 1512.0
 export CORE_AREA = 10.08 7.56 2409.12 1504.44
 
@@ -100,9 +102,15 @@ export HOLD_SLACK_MARGIN    = 0.05
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.55
+# Density follows the cell area, a tenth of the way from the least that
+# the core allows towards full.
+export PLACE_DENSITY_LB_ADDON = 0.10
+
+# Placement stays wirelength-driven while the flow inserts scan, and setup
+# is repaired after it. The routability mode overflowed on flat blocks with
+# several SRAMs, where the channel blockages serve instead.
 export GPL_TIMING_DRIVEN      = 0
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
