@@ -119,7 +119,9 @@ module dabchick_enc_tb;
   longint      cycle;
   longint      watchdog_cycles;
   int          failures;
-  logic [31:0] random_state;
+  logic [31:0] pixel_random;
+  logic [31:0] code_random;
+  logic [31:0] test_random;
   logic [1:0]  bench_id;
   bit          parity_next;
   bit          checks_on;
@@ -135,24 +137,37 @@ module dabchick_enc_tb;
     end
   endfunction
 
-  function automatic logic [31:0] random_word();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    return random_state;
+  // Each driver draws from its own sequence, so one driver's traffic does not
+  // depend on the order in which the simulator runs the others
+  function automatic logic [31:0] xorshift(logic [31:0] value);
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
   endfunction
 
-  function automatic bit chance(int percent);
-    logic [31:0] draw;
-    draw = random_word();
+  function automatic logic [31:0] pixel_draw();
+    pixel_random = xorshift(pixel_random);
+    return pixel_random;
+  endfunction
+
+  function automatic logic [31:0] code_draw();
+    code_random = xorshift(code_random);
+    return code_random;
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    test_random = xorshift(test_random);
+    return test_random;
+  endfunction
+
+  function automatic bit chance(logic [31:0] draw, int percent);
     return int'(draw % 100) < percent;
   endfunction
 
   // Any ID except the instance's own
-  function automatic logic [1:0] other_id();
-    logic [31:0] draw;
-    logic [1:0]  id;
-    draw = random_word();
+  function automatic logic [1:0] other_id(logic [31:0] draw);
+    logic [1:0] id;
     id = 2'(draw % 3);
     if (id >= bench_id)
       id = id + 2'd1;
@@ -279,8 +294,6 @@ module dabchick_enc_tb;
   int          send_last_extra;
   bit          send_drop_last;
   longint      send_start_edge;
-  longint      send_end_edge;
-  longint      error_event_edge;
   int          other_density;
 
   // Code chain
@@ -313,8 +326,8 @@ module dabchick_enc_tb;
 
   function automatic logic [27:0] other_pixel();
     logic [31:0] draw;
-    draw = random_word();
-    return {other_id(), draw[31] & draw[30] & draw[29], draw[28] & draw[27] & draw[26], draw[23:0]};
+    draw = pixel_draw();
+    return {other_id(pixel_draw()), draw[31] & draw[30] & draw[29], draw[28] & draw[27] & draw[26], draw[23:0]};
   endfunction
 
   function automatic logic [27:0] tile_pixel(int index);
@@ -339,42 +352,39 @@ module dabchick_enc_tb;
     bit          marked;
 
     marked = 1'b0;
-    draw = random_word();
+    draw = pixel_draw();
     if (pixel_queue.size() > 0) begin
       word = pixel_queue.pop_front();
-    end else if (send_on && chance(send_density)) begin
+    end else if (send_on && chance(pixel_draw(), send_density)) begin
       word = {1'b1, tile_pixel(send_index)};
       if (send_index == 0)
         send_start_edge = cycle + 1;
       if (send_index == send_start_extra || send_index == send_last_extra)
         marked = 1'b1;
       if (send_index == PIXELS - 1) begin
-        send_end_edge = cycle + 1;
         send_on = 1'b0;
         if (send_drop_last)
           marked = 1'b1;
       end
       send_index++;
-    end else if (other_density > 0 && chance(other_density)) begin
+    end else if (other_density > 0 && chance(pixel_draw(), other_density)) begin
       word = {1'b1, other_pixel()};
     end else begin
       word = {1'b0, draw[27:0]};
     end
 
     // A framing fault opens the error window at the edge that samples it
-    if (marked) begin
-      error_event_edge = cycle + 1;
+    if (marked)
       error_free_until = cycle + 2;
-    end
     west_pix_valid = word[28];
     west_pix_data = word[27:0];
   end
 
   always @(negedge clk) begin : code_driver
     logic [31:0] word;
-    word = random_word();
-    if (upstream_full || (upstream_density > 0 && chance(upstream_density))) begin
-      word[31:30] = other_id();
+    word = code_draw();
+    if (upstream_full || (upstream_density > 0 && chance(code_draw(), upstream_density))) begin
+      word[31:30] = other_id(code_draw());
       west_code_valid = 1'b1;
     end else begin
       west_code_valid = 1'b0;
@@ -397,7 +407,7 @@ module dabchick_enc_tb;
       access.en = mbist_level;
       access.sel = draw[2:0];
       access.addr = draw[12:3];
-      access.wdata = {random_word(), random_word()};
+      access.wdata = {random_word(), draw};
     end
     mbist_en = access.en;
     mbist_sel = access.sel;
@@ -1527,7 +1537,9 @@ module dabchick_enc_tb;
   initial begin
     cycle = 0;
     failures = 0;
-    random_state = 32'h2545_F491;
+    pixel_random = 32'h2545_F491;
+    code_random = 32'h9E37_79B9;
+    test_random = 32'h6A09_E667;
     bench_id = 2'd0;
     parity_next = 1'b0;
     checks_on = 1'b0;
@@ -1564,8 +1576,6 @@ module dabchick_enc_tb;
     send_last_extra = -1;
     send_drop_last = 1'b0;
     send_start_edge = 0;
-    send_end_edge = 0;
-    error_event_edge = 0;
     other_density = 0;
     upstream_density = 0;
     upstream_full = 1'b0;
