@@ -489,7 +489,7 @@ module dabchick_enc_tb;
     tile_done_edge = -1;
   endfunction
 
-  // An inserted word seen at the east outputs, sampled there at edge
+  // Inserted word, sampled at the east outputs at seen_edge
   function automatic void take_word(logic [31:0] word, longint seen_edge);
     int          stream;
     int          index;
@@ -841,7 +841,8 @@ module dabchick_enc_tb;
     busy_until = release_edge + 2;
   endtask
 
-  // Flag rise after a core reset; the bound is this bench's own rule
+  // No bound is given for the copy after a core reset, so ten cfg_clk and
+  // twenty clk cycles after release edge 3 is a margin of this bench
   task automatic wait_free_after_reset(input longint release_edge);
     int limit;
     limit = int'(release_edge + 2 - cycle) + int'(10.0 * CFG_PERIOD / clk_period) + 20;
@@ -979,7 +980,7 @@ module dabchick_enc_tb;
     if (tile_words < 200)
       fail("too few code words before the chain was blocked");
 
-    // Chain held full; nothing may be inserted
+    // Chain held full, nothing inserted
     upstream_full = 1'b1;
     clk_wait(4);
     inserted_before = inserted_words;
@@ -1180,7 +1181,7 @@ module dabchick_enc_tb;
   // Run: cfg_reset
   // ==========================================================================
 
-  // cfg_rst_n falls after this cfg_clk edge; a request is raised with its rise
+  // cfg_rst_n falls after this cfg_clk edge, and a read is raised as it rises
   task automatic cfg_reset_pulse(input int length, input logic [7:0] address, input bit hold);
     cfg_rst_n = 1'b0;
     if (hold) begin
