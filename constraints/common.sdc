@@ -2,8 +2,8 @@
 # common.sdc    Clock, interface and crossing constraints of both modes
 # ============================================================================
 
-# The caller creates clk and cfg_clk and sets core_period and the case
-# analysis first, because the port budgets below need both in place.
+# The caller creates clk and cfg_clk, sets core_period, chain_load and the
+# case analysis first, because the port budgets need all of them in place.
 
 # ----------------------------------------------------------------------------
 # Clock margins
@@ -26,18 +26,24 @@ set_timing_derate -late  1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 
 set_load 0.050 [all_outputs]
-set_load 0.010 [get_ports east_*]
+set_load $chain_load [get_ports east_*]
+
+# ----------------------------------------------------------------------------
+# Clock arrival at the port registers
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers once the
+# tree is built, and from the ideal edge before.
+source /opt/signoff/sdc.tcl
+set core_outside   [at_mean_arrival clk]
+set config_outside [at_mean_arrival cfg_clk]
 
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Budgets count from the mean clock arrival at the registers once the tree
-# is built, and from the ideal edge before.
-source /opt/signoff/sdc.tcl
-set core_outside   [at_mean_arrival clk]
-set config_outside [at_mean_arrival cfg_clk]
-
+# Shift mode keeps the functional budgets, so that every port stays timed
+# while the chains shift.
 # Pixel and code chains
 set_input_delay  {*}$core_outside -max 4.2 [get_ports west_*]
 set_input_delay  {*}$core_outside -min 0.0 [get_ports west_*]

@@ -5,6 +5,9 @@
 set core_period   9.433
 set config_period 20.0
 
+# East outputs drive the abutted neighbour's west inputs directly.
+set chain_load    0.010
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------

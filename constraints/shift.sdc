@@ -4,6 +4,7 @@
 
 set core_period   40.0
 set config_period 40.0
+set chain_load    0.050
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -47,3 +48,4 @@ set_input_delay  {*}$config_outside -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay  {*}$config_outside -min 0.0  [get_ports {scan_in[7]}]
 set_output_delay {*}$config_outside -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$config_outside -min 0.0  [get_ports {scan_out[7]}]
+
