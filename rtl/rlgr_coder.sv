@@ -358,9 +358,13 @@ module rlgr_coder #(
 
   // The write port samples res_wdata in the cycle of res_req, before the
   // next byte lands in the low lane.
+  // Byte lanes are written with constant selects, because the synthesis
+  // front end mistranslates a variable part-select on the left.
   always_ff @(posedge gclk) begin
-    if (advance && s1_valid)
-      res_wdata[8*residual_byte +: 8] <= residual;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (advance && s1_valid && residual_byte == 3'(lane))
+        res_wdata[8*lane +: 8] <= residual;
+    end
   end
 
   // ==========================================================================

@@ -293,9 +293,14 @@ module row_lift (
   end
 
   always_ff @(posedge gclk) begin
-    if (pair_valid & ~complete) begin
-      pack_s[16*slot +: 16] <= pair_s;
-      pack_d[16*slot +: 16] <= pair_d;
+    // One lane per slot, written with constant selects to avoid a
+    // variable part-select on the left, which the synthesis front end
+    // mistranslates.
+    for (int lane = 0; lane < 3; lane++) begin
+      if (pair_valid && !complete && slot == 2'(lane)) begin
+        pack_s[16*lane +: 16] <= pair_s;
+        pack_d[16*lane +: 16] <= pair_d;
+      end
     end
     if (complete) begin
       hold_s         <= {pair_s, pack_s};
