@@ -24,6 +24,39 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets in scan shift
+# -----------------------------------------------------------------------------
+
+# Shift mode keeps the functional budgets, so that every port stays timed
+# while the chains shift.
+[[timing.port]]
+name     = ["west_*"]
+modes    = ["shift"]
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name      = ["east_*"]
+modes     = ["shift"]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name      = ["flag_*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.7]
+
+[[timing.port]]
+name      = ["mbist_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 5.1]
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 
