@@ -3,7 +3,7 @@
 # ============================================================================
 
 SIGNOFF_CONFIG := signoff/dabchick_enc.toml
-CI_CHECKS      ?= lock,design,bench
+CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci signoff-function
 
