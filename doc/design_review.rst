@@ -2,9 +2,9 @@
 .. design_review.rst    Faults found in the plan and their fixes
 .. ===========================================================================
 
-=========================
+==========================
 Dabchick-ENC Design Review
-=========================
+==========================
 
 1. Findings
 ===========

@@ -2,9 +2,9 @@
 .. plan.rst    Specification of the Dabchick-ENC encoder macro
 .. ===========================================================================
 
-=========================
+==========================
 Dabchick-ENC Specification
-=========================
+==========================
 
 1. Design
 =========
@@ -32,12 +32,12 @@ code chain.
 The two clocks are asynchronous to each other. The table gives the
 periods in the two timing modes.
 
-============  =========  ==================  ==================  =================
-Clock         Port       ``func`` period     ``shift`` period    Uncertainty
-============  =========  ==================  ==================  =================
-core          clk        9.433 ns (106 MHz)  40 ns               0.28 ns setup
-configuration cfg_clk    20 ns (50 MHz)      40 ns               0.50 ns setup
-============  =========  ==================  ==================  =================
+=============  =========  ==================  ==================  =================
+Clock          Port       ``func`` period     ``shift`` period    Uncertainty
+=============  =========  ==================  ==================  =================
+core           clk        9.433 ns (106 MHz)  40 ns               0.28 ns setup
+configuration  cfg_clk    20 ns (50 MHz)      40 ns               0.50 ns setup
+=============  =========  ==================  ==================  =================
 
 Hold uncertainty is 0.05 ns on both clocks. Mode ``func`` holds
 ``scan_en`` and ``test_mode`` at 0, and mode ``shift`` holds both at 1.
@@ -473,7 +473,7 @@ Module                 Instance                                    Function     
 ``code_chain``         ``u_code_chain``                            four stages, insertion before stage 4       no
 ``tile_input``         ``u_tile_in``                               ID match, framing, errors, YCoCg-R          no
 ``tile_sequencer``     ``u_seq``                                   tile state, slice starts, flags             no
-``component_slice``    ``u_slice_y``, ``u_slice_co``, ``u_slice_cg``  one component's buffers and engines      per engine
+``component_slice``    ``u_slice_y``, ``_co``, ``_cg``             one component's buffers and engines         per engine
 ``row_lift``           ``u_slice_*/u_row_lift``                    row passes, one coefficient per cycle       yes
 ``column_lane``        ``u_slice_*/u_lane[0..LANES-1]``            column lifting of one column                yes
 ``coef_port``          ``u_slice_*/u_coef_port``                   coefficient buffer arbitration              no
@@ -601,14 +601,14 @@ The outline is a rectangle 1.6 times as wide as it is high, at 53%
 utilization counting standard cells and macros over the core. The seven
 macros take 1.338 mm2, as the table shows.
 
-==============================  ====  ==================  ===========
-Macro                           Used  Size (um)           Area (mm2)
-==============================  ====  ==================  ===========
+================================  ====  ==================  ===========
+Macro                             Used  Size (um)           Area (mm2)
+================================  ====  ==================  ===========
 RM_IHPSG13_1P_1024x64_c2_bm_bist  3     784.48 x 336.46     0.792
 RM_IHPSG13_1P_512x64_c2_bm_bist   3     784.48 x 191.34     0.450
 RM_IHPSG13_2P_256x32_c2_bm_bist   1     702.83 x 136.97     0.096
-Total                                                       1.338
-==============================  ====  ==================  ===========
+Total                                                         1.338
+================================  ====  ==================  ===========
 
 With about 0.60 mm2 of standard cells after scan, clock tree and repair,
 the core is (1.338 + 0.60) / 0.53 = 3.66 mm2, and the first floorplan

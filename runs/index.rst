@@ -1,0 +1,22 @@
+.. ===========================================================================
+.. index.rst    Table of flow and bench runs
+.. ===========================================================================
+
+=================
+Dabchick-ENC Runs
+=================
+
+1. Table
+========
+
+Each row is one run that decided something. Timing is at the slow corner
+in mode ``func`` with 5% OCV and the locked uncertainty. Hold, overflow
+and DRC count are given from the stage that measures them on. Cell area
+is the standard-cell area at the stage reached.
+
+=====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
+Run    Commit    Stage reached   WNS ns    TNS ns    Hold ns   Overflow  DRC    Cells mm2    Record
+=====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
+r001   c561eee   detail place    -2.84     -206.75   n/a       n/a       n/a    1.516        ``r001_first_placement.rst``
+r002   2300292   bench (Yosys)   n/a       n/a       n/a       n/a       n/a    n/a          ``r002_synthesis_mismatch.rst``
+=====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
