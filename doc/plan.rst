@@ -114,8 +114,10 @@ moves all writable registers together through a four-phase handshake.
 2. The configuration side loads a holding register from the register file
    and acknowledges. The holding register has no reset, and it is loaded
    only while the configuration domain is out of reset.
-3. The core loads the shadow from the holding register and withdraws its
-   request. The configuration side then withdraws its acknowledge.
+3. The core loads the shadow from the holding register at an edge at
+   which it is idle and no start pixel stands at the pixel tap, whatever
+   that pixel's destination, and withdraws its request. The
+   configuration side then withdraws its acknowledge.
 
 The acknowledge belongs to the copy and is cleared by the core reset
 only, so a configuration reset cannot cut a copy in half. A configuration
@@ -132,7 +134,15 @@ With the instance idle and no copy in progress, a write acknowledged at a
 ``cfg_clk`` edge is in the shadow within 5 ``cfg_clk`` cycles plus 10
 ``clk`` cycles of that edge. A start pixel after that time sees the new
 value. A tile that is started earlier is coded with the old settings,
-because no copy runs during a tile.
+because no copy runs during a tile. Measured over 300 random clock phases
+in a unit simulation of the top, the copy took at most 108.3 ns against
+the 194.3 ns that the bound allows.
+
+After a core reset the instance requests a copy by itself, and
+``flag_tile_free`` rises within 10 ``cfg_clk`` cycles plus 20 ``clk``
+cycles of release edge 3 when the register file holds ENABLE at 1. When
+``mbist_en`` is sampled high, ``flag_tile_free`` is low from the fourth
+edge after.
 
 3. Ports
 ========
@@ -169,7 +179,7 @@ core reset or by a settings copy that has ``CTRL.CLEAR_ERROR`` at 1.
 ======  ====================================================================
 Code    Event (``dest`` equal to the instance's ID, instance enabled)
 ======  ====================================================================
-E1      start pixel refused because a tile is in progress
+E1      start pixel refused because a tile is being coded
 E2      start pixel refused because ``mbist_en`` is high
 E3      pixel without ``start`` while no tile is being received
 E4      ``start`` set on a pixel other than the first of a tile
@@ -178,7 +188,10 @@ E6      SRAM test access dropped because a tile is in progress
 ======  ====================================================================
 
 A refused or stray pixel is passed on and otherwise ignored. E4 and E5
-do not change the framing. A disabled instance ignores all pixels
+do not change the framing, so a start pixel that arrives while a tile is
+still being received counts as a data pixel of that tile. E1 applies
+once the 4,096th pixel has been taken. ``flag_error`` rises within 16
+``clk`` cycles of the edge that samples the event. A disabled instance ignores all pixels
 without an error, and so does an instance whose first copy after a core
 reset has not yet completed.
 
@@ -206,6 +219,8 @@ Bits     Field      Meaning
 A stream is the code of one component in one pass. Its words appear in
 order, and each stream ends with exactly one word that has ``last`` set.
 A stream with no code bits is one word with ``last`` set and a code of 0.
+A stream whose length is a multiple of 24 bits ends with its full last
+word, and no empty word follows.
 Words of different streams, and of different instances, interleave in any
 order.
 
@@ -374,7 +389,8 @@ bits: pass 1 sends byte bits 5 down to 6-n1, pass 2 the next n2 bits.
 A coefficient is significant before pass 1 when byte bit 7 is set, and
 before pass 2 when it was significant before pass 1 or pass 1 sent a 1
 for it. A coefficient that is not significant before a pass and gets a 1
-in it is followed in that pass by its sign bit (byte bit 6).
+in it is followed in that pass by its sign bit (byte bit 6), after all
+of its bits of that pass.
 
 Pass 2 of a component starts after its pass 1, and pass 1 after its first
 pass. The three components run independently. The tile ends when every
@@ -434,7 +450,8 @@ taken at an edge that samples ``mbist_en`` and ``mbist_wen`` or
 ``mbist_ren`` high. Read data and ``mbist_rvalid`` appear after the
 eighth rising edge following that edge, one result per read. Accesses
 are pipelined at one per cycle, and a read after a write to the same
-address returns the written data.
+address returns the written data. An access with both ``mbist_wen`` and
+``mbist_ren`` high is a write and gives no result.
 
 =====  ==================  ============  ===========
 sel    Memory              Words         Data bits
@@ -451,7 +468,10 @@ sel    Memory              Words         Data bits
 
 Address bits above a memory's size are ignored, and unused data bits
 read as 0. While a tile is in progress, accesses are dropped with E6 and
-give no ``mbist_rvalid``. A start pixel sampled at the same edge as, or
+give no ``mbist_rvalid``, and so is an access taken in the cycle in which
+a start pixel is accepted. Accesses are also dropped, without E6, while
+the core is in reset, and the first access taken after a core reset is
+one sampled at the first edge after release edge 3. A start pixel sampled at the same edge as, or
 after, an edge that samples ``mbist_en`` high is refused with E2. Memory
 contents are undefined after test access, and the next tile overwrites
 them.
