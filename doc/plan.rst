@@ -134,9 +134,7 @@ With the instance idle and no copy in progress, a write acknowledged at a
 ``cfg_clk`` edge is in the shadow within 5 ``cfg_clk`` cycles plus 10
 ``clk`` cycles of that edge. A start pixel after that time sees the new
 value. A tile that is started earlier is coded with the old settings,
-because no copy runs during a tile. Measured over 300 random clock phases
-in a unit simulation of the top, the copy took at most 108.3 ns against
-the 194.3 ns that the bound allows.
+because no copy runs during a tile.
 
 After a core reset the instance requests a copy by itself, and
 ``flag_tile_free`` rises within 10 ``cfg_clk`` cycles plus 20 ``clk``
