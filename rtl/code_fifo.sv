@@ -51,6 +51,34 @@ module code_fifo (
   end
 
   // --------------------------------------------------------------------------
+  // Test request stage
+  // --------------------------------------------------------------------------
+
+  // The test port sits under the north pins in the centre, so its request is
+  // registered once more beside the macro. The copy loads only with its own
+  // request, which keeps synthesis from merging it with the slice copies.
+  logic        test_req_q;
+  logic        test_we_q;
+  logic [7:0]  test_addr_q;
+  logic [31:0] test_wdata_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_req_q <= 1'b0;
+    end else begin
+      test_req_q <= test_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (test_req) begin
+      test_we_q    <= test_we;
+      test_addr_q  <= test_addr;
+      test_wdata_q <= test_wdata;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Memory
   // --------------------------------------------------------------------------
 
@@ -63,16 +91,16 @@ module code_fifo (
   logic [7:0]  ram_rd_addr;
   logic [31:0] ram_rd_data;
 
-  assign test_write = test_req & test_we;
-  assign test_read  = test_req & ~test_we;
+  assign test_write = test_req_q & test_we_q;
+  assign test_read  = test_req_q & ~test_we_q;
 
   // Test accesses come only while the FIFO is empty, so they never meet
   // functional traffic.
   assign ram_wr_req  = wr_valid | test_write;
-  assign ram_wr_addr = test_write ? test_addr : write_pointer[7:0];
-  assign ram_wr_data = test_write ? test_wdata : wr_data;
+  assign ram_wr_addr = test_write ? test_addr_q : write_pointer[7:0];
+  assign ram_wr_data = test_write ? test_wdata_q : wr_data;
   assign ram_rd_req  = fetch | test_read;
-  assign ram_rd_addr = test_read ? test_addr : read_pointer[7:0];
+  assign ram_rd_addr = test_read ? test_addr_q : read_pointer[7:0];
 
   sram_256x32_2p u_ram (
     .clk     (clk),
@@ -124,10 +152,26 @@ module code_fifo (
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
   logic [2:0]  queue_count;
-  logic [2:0]  queue_claimed;
+  logic [3:0]  claimed_next;
+  logic        room_next;
+  logic [8:0]  write_next;
+  logic [8:0]  read_next;
 
-  assign queue_claimed = queue_count + {2'd0, fetch1} + {2'd0, fetch2};
-  assign fetch         = stored & (queue_claimed < 3'd4) & ~test_read;
+  // The fetch decision is made one cycle ahead from the next pointers and
+  // claims, so the read request reaches the pin registers straight from a
+  // flop. head_pop comes from the chain insertion and selects late.
+  assign claimed_next = {1'b0, queue_count} + {3'd0, fetch1} + {3'd0, fetch2} + {3'd0, fetch};
+  assign room_next    = head_pop ? (claimed_next <= 4'd4) : (claimed_next < 4'd4);
+  assign write_next   = write_pointer + {8'd0, wr_valid};
+  assign read_next    = read_pointer + {8'd0, fetch};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch <= 1'b0;
+    end else begin
+      fetch <= (write_next != read_next) & room_next & ~(test_req & ~test_we);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -32,6 +32,28 @@ module coef_port (
 );
 
   // ==========================================================================
+  // Coder request stage
+  // ==========================================================================
+
+  // The coder sits in the middle of the band, too far from the buffer for the
+  // half period ahead of the pin registers, so its read is registered once
+  // more here beside the buffer.
+  logic       coder_port_req;
+  logic [9:0] coder_port_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coder_port_req <= 1'b0;
+    end else begin
+      coder_port_req <= coder_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coder_port_addr <= coder_addr;
+  end
+
+  // ==========================================================================
   // Arbitration
   // ==========================================================================
 
@@ -40,18 +62,18 @@ module coef_port (
   // registers.
   logic test_grant;
 
-  assign column_grant = column_req & ~coder_req;
-  assign row_grant    = row_req & ~coder_req & ~column_req;
-  assign test_grant   = test_req & ~coder_req & ~column_req & ~row_req;
+  assign column_grant = column_req & ~coder_port_req;
+  assign row_grant    = row_req & ~coder_port_req & ~column_req;
+  assign test_grant   = test_req & ~coder_port_req & ~column_req & ~row_req;
 
   always_comb begin
     ram_req   = 1'b1;
     ram_we    = 1'b0;
-    ram_addr  = coder_addr;
+    ram_addr  = coder_port_addr;
     ram_wdata = row_wdata;
     ram_wmask = {64{1'b1}};
-    if (coder_req) begin
-      ram_addr = coder_addr;
+    if (coder_port_req) begin
+      ram_addr = coder_port_addr;
     end else if (column_req) begin
       ram_we    = column_we;
       ram_addr  = column_addr;

@@ -93,6 +93,9 @@ module component_slice #(
   logic        row_grant;
   logic        row_rvalid;
   logic        coef_test_req;
+  logic        coef_test_we;
+  logic [9:0]  coef_test_addr;
+  logic [63:0] coef_test_wdata;
   logic        coef_test_rvalid;
   logic        coef_req;
   logic        coef_we;
@@ -101,7 +104,24 @@ module component_slice #(
   logic [63:0] coef_wmask;
   logic [63:0] coef_rdata;
 
-  assign coef_test_req = test_req & ~test_mem;
+  // Test requests come from the port under the north pins, so each buffer
+  // gets its own copy registered beside it. The copies load only with their
+  // own request, which also keeps synthesis from merging them into one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_test_req <= 1'b0;
+    end else begin
+      coef_test_req <= test_req & ~test_mem;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (test_req && !test_mem) begin
+      coef_test_we    <= test_we;
+      coef_test_addr  <= test_addr;
+      coef_test_wdata <= test_wdata;
+    end
+  end
 
   coef_port u_coef_port (
     .clk          (clk),
@@ -121,9 +141,9 @@ module component_slice #(
     .row_grant    (row_grant),
     .row_rvalid   (row_rvalid),
     .test_req     (coef_test_req),
-    .test_we      (test_we),
-    .test_addr    (test_addr),
-    .test_wdata   (test_wdata),
+    .test_we      (coef_test_we),
+    .test_addr    (coef_test_addr),
+    .test_wdata   (coef_test_wdata),
     .test_rvalid  (coef_test_rvalid),
     .ram_req      (coef_req),
     .ram_we       (coef_we),
@@ -294,31 +314,68 @@ module component_slice #(
   // Residual buffer
   // ==========================================================================
 
+  // The coder sits in the middle of the band and the test port under the
+  // north pins, so their requests are registered once more beside the
+  // buffer. The coder's last write still lands cycles before its busy
+  // falls, and the refiner starts only after that.
+  logic        coder_write;
+  logic [8:0]  coder_write_addr;
+  logic [63:0] coder_write_data;
+  logic        resid_test_req;
+  logic        resid_test_we;
+  logic [8:0]  resid_test_addr;
+  logic [63:0] resid_test_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coder_write    <= 1'b0;
+      resid_test_req <= 1'b0;
+    end else begin
+      coder_write    <= coder_res_req;
+      resid_test_req <= test_req & test_mem;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (coder_res_req) begin
+      coder_write_addr <= coder_res_addr;
+      coder_write_data <= coder_res_wdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (test_req && test_mem) begin
+      resid_test_we    <= test_we;
+      resid_test_addr  <= test_addr[8:0];
+      resid_test_wdata <= test_wdata;
+    end
+  end
+
   // The coder writes and the refiner reads in turn, and test access comes
   // only while the slice is done, so a fixed priority never drops a request.
   logic        resid_req;
   logic        resid_we;
   logic [8:0]  resid_addr;
   logic [63:0] resid_wdata;
-  logic        resid_test_req;
+  logic        resid_test_grant;
   logic [1:0]  resid_test_read;
 
-  assign resid_test_req = test_req & test_mem & ~coder_res_req & ~refine_res_req;
+  assign resid_test_grant = resid_test_req & ~coder_write & ~refine_res_req;
 
   always_comb begin
     resid_req   = 1'b1;
     resid_we    = 1'b1;
-    resid_addr  = coder_res_addr;
-    resid_wdata = coder_res_wdata;
-    if (!coder_res_req) begin
+    resid_addr  = coder_write_addr;
+    resid_wdata = coder_write_data;
+    if (!coder_write) begin
       if (refine_res_req) begin
         resid_we   = 1'b0;
         resid_addr = refine_res_addr;
       end else begin
-        resid_req   = test_req & test_mem;
-        resid_we    = test_we;
-        resid_addr  = test_addr[8:0];
-        resid_wdata = test_wdata;
+        resid_req   = resid_test_req;
+        resid_we    = resid_test_we;
+        resid_addr  = resid_test_addr;
+        resid_wdata = resid_test_wdata;
       end
     end
   end
@@ -338,7 +395,7 @@ module component_slice #(
     if (!rst_n) begin
       resid_test_read <= 2'b00;
     end else begin
-      resid_test_read <= {resid_test_read[0], resid_test_req & ~test_we};
+      resid_test_read <= {resid_test_read[0], resid_test_grant & ~resid_test_we};
     end
   end
 

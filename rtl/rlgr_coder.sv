@@ -116,7 +116,9 @@ module rlgr_coder #(
   assign level_ok = (issue_sub < 4'd3) | ((issue_sub < 4'd6) ? level2_ready : level3_ready);
   // One read in four cycles at most leaves the lifting engines three port
   // slots in four. The credit counts words in flight and in the buffer.
-  assign issue    = busy & ~issue_end & (credit != 2'd2) & (issue_gap == 2'd0) & level_ok;
+  // A pop frees its credit in the same cycle. With four cycles from issue to
+  // arrival, two credits keep up one word in four cycles only this way.
+  assign issue    = busy & ~issue_end & ((credit != 2'd2) | pop) & (issue_gap == 2'd0) & level_ok;
 
   assign issue_quant = quant[3*issue_sub +: 3];
 
@@ -178,11 +180,12 @@ module rlgr_coder #(
   // Read return and word buffer
   // ==========================================================================
 
-  // Data come back two cycles after rd_req, so the subband quantizer and the
-  // end marker ride alongside in a short delay line.
-  logic [2:0] flight_valid;
-  logic [2:0] flight_quant [3];
-  logic       flight_last  [3];
+  // Data come back three cycles after rd_req, one of them in the request
+  // stage of the port, so the subband quantizer and the end marker ride
+  // alongside in a short delay line.
+  logic [3:0] flight_valid;
+  logic [2:0] flight_quant [4];
+  logic       flight_last  [4];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n)
@@ -190,7 +193,7 @@ module rlgr_coder #(
     else if (begin_stream)
       flight_valid <= '0;
     else
-      flight_valid <= {flight_valid[1:0], issue};
+      flight_valid <= {flight_valid[2:0], issue};
   end
 
   always_ff @(posedge gclk) begin
@@ -200,6 +203,8 @@ module rlgr_coder #(
     flight_last[1]  <= flight_last[0];
     flight_quant[2] <= flight_quant[1];
     flight_last[2]  <= flight_last[1];
+    flight_quant[3] <= flight_quant[2];
+    flight_last[3]  <= flight_last[2];
   end
 
   logic [63:0] buffer_data  [2];
@@ -211,13 +216,13 @@ module rlgr_coder #(
   logic        arrive;
   logic [1:0]  lane;
 
-  assign arrive = flight_valid[2];
+  assign arrive = flight_valid[3];
 
   always_ff @(posedge gclk) begin
     if (arrive) begin
       buffer_data[write_ptr]  <= rd_data;
-      buffer_quant[write_ptr] <= flight_quant[2];
-      buffer_last[write_ptr]  <= flight_last[2];
+      buffer_quant[write_ptr] <= flight_quant[3];
+      buffer_last[write_ptr]  <= flight_last[3];
     end
   end
 

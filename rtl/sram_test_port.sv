@@ -129,36 +129,33 @@ module sram_test_port (
   // Return stages
   // --------------------------------------------------------------------------
 
-  // Each source is registered beside its memory and then merged. Only one
-  // result arrives in any cycle because every path has the same latency.
-  logic [2:0]  return_valid;
-  logic [63:0] return_data [3];
-  logic        fifo_return_valid;
-  logic [31:0] fifo_return_data;
+  // Each source is registered in its slice or in the FIFO and merged here.
+  // Only one result arrives in any cycle because every path has the same
+  // latency.
   logic        merged_valid;
   logic [63:0] merged_data;
+  logic [63:0] slice_result [3];
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      slice_result[k] = slice_rvalid[k] ? slice_rdata[k] : 64'd0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      return_valid      <= '0;
-      fifo_return_valid <= 1'b0;
-      merged_valid      <= 1'b0;
-      mbist_rvalid      <= 1'b0;
+      merged_valid <= 1'b0;
+      mbist_rvalid <= 1'b0;
     end else begin
-      return_valid      <= slice_rvalid;
-      fifo_return_valid <= fifo_rvalid;
-      merged_valid      <= (|return_valid) | fifo_return_valid | none_read[4];
-      mbist_rvalid      <= merged_valid;
+      merged_valid <= (|slice_rvalid) | fifo_rvalid | none_read[4];
+      mbist_rvalid <= merged_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      return_data[k] <= slice_rvalid[k] ? slice_rdata[k] : 64'd0;
-    end
-    fifo_return_data <= fifo_rvalid ? fifo_rdata : 32'd0;
-    merged_data      <= return_data[0] | return_data[1] | return_data[2] | {32'd0, fifo_return_data};
-    mbist_rdata      <= merged_data;
+    merged_data <= slice_result[0] | slice_result[1] | slice_result[2]
+                 | {32'd0, fifo_rvalid ? fifo_rdata : 32'd0};
+    mbist_rdata <= merged_data;
   end
 
 endmodule
