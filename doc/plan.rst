@@ -561,11 +561,16 @@ test_mem                 in    1      0 coefficient buffer, 1 residual buffer
 test_we                  in    1
 test_addr                in    10
 test_wdata               in    64
-test_rvalid              out   1      read result, in cycle t+3 for a request in cycle t
+test_rvalid              out   1      read result, in cycle t+4 for a request in cycle t
 test_rdata               out   64
 =======================  ====  =====  ==============================================================
 
-The settings inputs are stable from ``sample_first`` until ``done``. The
+The settings inputs are stable from ``sample_first`` until ``done``.
+Every request from a unit that is not placed beside a memory (the
+coder's reads and residual writes, the SRAM test port) passes one more
+rising-edge register inside the slice, placed beside that memory, before
+the arbitration mux. The test request is registered twice for that
+reason, once beside each buffer. The
 slice starts with ``CREDITS`` credits after reset, sends a word only with
 a credit, and gets one back with each ``word_credit`` pulse.
 
@@ -583,9 +588,9 @@ start                    in    1      pulse: code the component now in the buffe
 quant, inst_id, parity   in           as for the slice
 level2_ready             in    1      subbands 3 to 5 are final
 level3_ready             in    1      subbands 6 to 9 are final
-rd_req, rd_addr          out   1, 10  coefficient word read, granted in the same cycle
-rd_data                  in    64     data of a read requested in cycle t, in cycle t+2
-res_req, res_addr        out   1, 9   residual word write, granted in the same cycle
+rd_req, rd_addr          out   1, 10  coefficient word read, always granted
+rd_data                  in    64     data of a read requested in cycle t, in cycle t+3
+res_req, res_addr        out   1, 9   residual word write, always granted
 res_wdata                out   64
 word_valid, word_data    out   1, 32  tagged word
 word_ready               in    1      the word is taken in a cycle with valid and ready
