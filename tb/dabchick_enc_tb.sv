@@ -796,6 +796,18 @@ module dabchick_enc_tb;
     send_on = 1'b1;
   endtask
 
+  // The start pixel went alone, so the tile goes on from pixel 1
+  task automatic send_rest(input int slot, input logic [1:0] dest, input int density);
+    send_slot = slot;
+    send_dest = dest;
+    send_density = density;
+    send_index = 1;
+    send_start_extra = -1;
+    send_last_extra = -1;
+    send_drop_last = 1'b0;
+    send_on = 1'b1;
+  endtask
+
   task automatic wait_sent();
     while (send_on)
       clk_wait(1);
@@ -997,6 +1009,114 @@ module dabchick_enc_tb;
   endtask
 
   // ==========================================================================
+  // Start pixels against the copy of a new ID
+  // ==========================================================================
+
+  localparam int  RACE_PHASES = 3;
+  localparam real RACE_SLACK  = 0.5;
+  localparam int  RACE_SEARCH = 64;
+
+  // Phase of a moment within the clk period, counted from a rising edge
+  function automatic real clk_phase(realtime moment);
+    real since;
+    since = moment - edge_time;
+    return since - clk_period * $floor(since / clk_period);
+  endfunction
+
+  // The write is accepted at a cfg_clk edge of a chosen clk phase, so the copy
+  // lands on the same clk edge in every trial of a sweep. The start pixel is
+  // sampled offset clk edges after the first edge that follows the write.
+  task automatic race_trial(input int slot, input real phase, input int offset, input logic [1:0] old_id,
+                            input logic [1:0] new_id, output bit taken, output bit late);
+    realtime accept_time;
+    real     distance;
+    longint  sample_edge;
+    longint  queued_edge;
+
+    // Accepting edge at the phase
+    for (int waited = 0; waited < RACE_SEARCH; waited++) begin
+      @(posedge cfg_clk);
+      #1;
+      accept_time = $realtime - 1.0 + CFG_PERIOD;
+      distance = clk_phase(accept_time) - phase;
+      if (distance < 0.0)
+        distance += clk_period;
+      if (distance < RACE_SLACK)
+        break;
+    end
+    sample_edge = cycle + longint'($floor((accept_time - edge_time) / clk_period)) + 1 + longint'(offset);
+    late = edge_time + real'(sample_edge - cycle) * clk_period > accept_time + 5.0 * CFG_PERIOD + 10.0 * clk_period;
+
+    // Write and start pixel
+    fork
+      begin
+        reg_req = 1'b1;
+        reg_we = 1'b1;
+        reg_addr = REG_INSTANCE_ID;
+        reg_wdata = {30'd0, new_id};
+        cfg_wait(1);
+        if (reg_ack !== 1'b1)
+          fail("ID write not acknowledged at the first edge");
+        ack_time = accept_time;
+        reg_req = 1'b0;
+        reg_we = 1'b0;
+      end
+      begin
+        while (cycle + 1 < sample_edge)
+          clk_wait(1);
+        queued_edge = queue_pixel(old_id, 1'b1, 1'b0, slot_pixels[slot][0]);
+      end
+    join
+    if (queued_edge != sample_edge)
+      fail($sformatf("start pixel sampled at edge %0d, planned for %0d", queued_edge, sample_edge));
+
+    while (cycle < sample_edge + FLAG_LATENCY)
+      clk_wait(1);
+    taken = flag_tile_free === 1'b0;
+  endtask
+
+  // Offsets run down from past the copy bound. The first start pixel that is
+  // taken with the old ID met the shadow load or came just before it.
+  task automatic race_sweep(input int slot, input real phase, input logic [1:0] old_id, input logic [1:0] new_id);
+    bit          taken;
+    bit          late;
+    int          offset;
+    logic [31:0] status;
+
+    offset = int'($ceil((5.0 * CFG_PERIOD + 10.0 * clk_period) / clk_period)) + 1;
+    forever begin
+      race_trial(slot, phase, offset, old_id, new_id, taken, late);
+      if (taken)
+        break;
+      if (offset == 0) begin
+        fail($sformatf("phase %0.2f ns: no start pixel taken with the old ID %0d, so the sweep missed the copy",
+                       phase, old_id));
+        return;
+      end
+      reg_write(REG_INSTANCE_ID, {30'd0, old_id});
+      wait_ready("old ID put back");
+      offset--;
+    end
+    $display("ID copy at phase %0.2f ns: start pixel %0d edges after the write taken with the old ID %0d",
+             phase, offset, old_id);
+    if (late)
+      fail($sformatf("start pixel sampled %0d edges after the ID write, past the copy bound, taken with the old ID %0d",
+                     offset, old_id));
+
+    // The copy waits for the tile, which keeps the old ID and settings
+    arm_tile(slot, old_id);
+    send_rest(slot, old_id, 100);
+    clk_wait(64);
+    reg_read(REG_STATUS, status);
+    if (status !== 32'd1)
+      fail($sformatf("STATUS reads %08h during a tile taken with the old ID, so the copy did not wait for its end",
+                     status));
+    wait_sent();
+    wait_done("tile taken with the old ID", 30000);
+    wait_ready("copy of the new ID after the tile");
+  endtask
+
+  // ==========================================================================
   // Run: regport
   // ==========================================================================
 
@@ -1007,6 +1127,7 @@ module dabchick_enc_tb;
     logic [31:0] result;
     realtime     deadline;
     int          acks;
+    int          earlier;
 
     addresses = '{REG_CTRL, REG_INSTANCE_ID, REG_PASSES, REG_QUANT_Y, REG_QUANT_CO, REG_QUANT_CG};
     unlisted = '{8'h08, 8'h09, 8'h0F, 8'h10, 8'h55, 8'h80, 8'hFF};
@@ -1122,6 +1243,16 @@ module dabchick_enc_tb;
     send_tile(1, 2'd3, 100, 1'b1);
     wait_sent();
     wait_done("small_a", 60000);
+
+    // Start pixels for the old ID against the copy of a new one. A failed
+    // sweep leaves the instance in an unknown state, so the rest are skipped.
+    for (int p = 0; p < RACE_PHASES; p++) begin
+      earlier = failures;
+      race_sweep(1, (real'(p) + 0.25) * clk_period / real'(RACE_PHASES), bench_id, ~bench_id);
+      if (failures != earlier)
+        break;
+      bench_id = ~bench_id;
+    end
   endtask
 
   // ==========================================================================
@@ -1286,14 +1417,7 @@ module dabchick_enc_tb;
       // One tile checks every field of the shadow, the others are cut short
       if (!verified) begin
         arm_tile(0, bench_id);
-        send_slot = 0;
-        send_dest = bench_id;
-        send_density = 100;
-        send_index = 1;
-        send_start_extra = -1;
-        send_last_extra = -1;
-        send_drop_last = 1'b0;
-        send_on = 1'b1;
+        send_rest(0, bench_id, 100);
         wait_sent();
         wait_done("photo_q2 after the cut copy", 60000);
         verified = 1'b1;
