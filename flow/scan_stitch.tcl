@@ -512,7 +512,7 @@ dict for {port chain_list} $chain_clocks {
     }
   }
 
-  # Balanced lengths, with the falling flops shared out as evenly
+  # Balanced lengths, with the falling flops spread as evenly
   set count          [llength $chain_list]
   set chain_lengths  [scan::share $total_weight $count]
   set falling_shares [scan::share $falling_weight $count]
