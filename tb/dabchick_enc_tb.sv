@@ -977,6 +977,41 @@ module dabchick_enc_tb;
   // Run: contention
   // ==========================================================================
 
+  task automatic wait_stream(input int stream, input int words);
+    for (int waited = 0; waited < 30000 && expect_on && expect_received[stream] < words; waited++)
+      clk_wait(1);
+    if (expect_received[stream] < words)
+      fail($sformatf("stream (comp %0d, pass %0d) sent %0d words, %0d awaited",
+                     stream % 3, stream / 3, expect_received[stream], words));
+  endtask
+
+  function automatic bit pass_complete(int pass);
+    for (int k = 0; k < 3; k++)
+      if (expect_received[3 * pass + k] < slot_count[expect_slot][3 * pass + k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Nearly full, the chain lets the engines send a word now and then, so they
+  // stall and resume many times and end their streams while stalled
+  task automatic trickle(input int pass, input int density);
+    upstream_density = density;
+    for (int waited = 0; waited < 30000 && expect_on && !pass_complete(pass); waited++)
+      clk_wait(1);
+    if (expect_on && !pass_complete(pass))
+      fail($sformatf("pass %0d of tile %s incomplete after 30000 cycles with the chain nearly full",
+                     pass, slot_name[expect_slot]));
+    upstream_density = 0;
+  endtask
+
+  // Held full until the FIFO and every credit are used up
+  task automatic squeeze(input int pass);
+    upstream_full = 1'b1;
+    clk_wait(1500);
+    upstream_full = 1'b0;
+    trickle(pass, 80);
+  endtask
+
   task automatic run_contention();
     longint inserted_before;
     bench_id = 2'd3;
@@ -1005,6 +1040,29 @@ module dabchick_enc_tb;
     upstream_density = 20;
     wait_done("rate24", 60000);
     $display("tile rate24: all streams %0d cycles with the chain blocked for 6000",
+             tile_done_edge - send_start_edge);
+
+    // First pass against a full FIFO
+    load_case(1, "smooth_q0");
+    write_settings(1);
+    wait_ready("smooth_q0 settings");
+    send_tile(1, bench_id, 100, 1'b1);
+    trickle(0, 90);
+    wait_done("smooth_q0", 30000);
+    $display("tile smooth_q0: all streams %0d cycles with the chain nine tenths full",
+             tile_done_edge - send_start_edge);
+
+    // Upgrade passes against a full FIFO
+    load_case(1, "edges_mixed");
+    write_settings(1);
+    wait_ready("edges_mixed settings");
+    send_tile(1, bench_id, 100, 1'b1);
+    wait_stream(3, 1);
+    squeeze(1);
+    wait_stream(6, 1);
+    squeeze(2);
+    wait_done("edges_mixed", 60000);
+    $display("tile edges_mixed: all streams %0d cycles with both upgrade passes squeezed",
              tile_done_edge - send_start_edge);
   endtask
 
