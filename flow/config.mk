@@ -70,6 +70,11 @@ export SYNTH_REPEATABLE_BUILD = 1
 # the SDC cannot read.
 export ABC_CLOCK_PERIOD_IN_PS = 9433
 
+# The stock ABC scripts buffer and size against the Liberty's wire-load
+# model, which left 49,000 buffers on nets of fanout one to three.
+# abc.script maps the same way on pin loads alone.
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+
 # Clock gates come from clock_gate.sv alone. No clock gating pass is added
 # to synthesis, and OPENROAD_CLKGATE stays undefined.
 
