@@ -82,10 +82,15 @@ export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The die holds 400 rows of 3.78 um. The core is 2399.04 um wide, so three
-# 784.48 um macros fit side by side with 22.8 um between them.
-export DIE_AREA  = 0 0 2419.2 1512.0
-export CORE_AREA = 10.08 7.56 2409.12 1504.44
+# Standard cells take 1.175 mm2 after scan replacement and repair_design
+# at placement, and the seven macros 1.338 mm2, so 53% utilization needs a
+# core of (1.175 + 1.338) / 0.53 = 4.742 mm2. A die of 460 rows of 3.78 um
+# and 5,796 sites of 0.48 um (2782.08 x 1738.80 um, aspect 1.6000) keeps
+# the margins of 21 sites and 2 rows, which leaves a core of 2761.92 x
+# 1723.68 um, 4.761 mm2 or 52.8%. Three 784.48 um macros then stand side
+# by side with 204.24 um between them.
+export DIE_AREA  = 0 0 2782.08 1738.80
+export CORE_AREA = 10.08 7.56 2772.00 1731.24
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
