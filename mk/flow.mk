@@ -16,38 +16,72 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
          WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
          NUM_CORES=$(FLOW_CORES)
 
-FLOW_RTL       := $(wildcard rtl/*.sv) $(wildcard design.json)
+FLOW_RTL       := $(wildcard rtl/*.sv) design.json
 FLOW_SDC       := $(wildcard constraints/*.sdc)
-FLOW_SYNTH_IN  := $(FLOW_RTL) $(FLOW_SDC) flow/config.mk
+FLOW_SYNTH_IN  := $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/synth.tcl flow/abc.script
 FLOW_FLOOR_IN  := flow/make_tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
                   flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl flow/pin_place.tcl
 FLOW_PLACE_IN  := flow/global_connect.tcl
 
-.PHONY: synth floorplan place flow-ci early check-floorplan flow-image
+.PHONY: synth floorplan place flow-ci early check-floorplan flow-image flow-force
+
+# ----------------------------------------------------------------------------
+# Input sums
+# ----------------------------------------------------------------------------
+
+# A checkout gives every file a new date, so stages follow the content of
+# their inputs. Each sum file holds one hash over the inputs of its stage,
+# the tool versions and the sum of the stage before, and it is rewritten
+# only when that hash changes, so its date marks the last real change.
+flow_sum = set -eo pipefail; mkdir -p $(@D); \
+  { $(1); } | sha1sum > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; \
+  else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
+
+$(FLOW_STAMPS)/synth.sum: flow-force
+	@$(call flow_sum,yosys -V; openroad -version; sha1sum $(sort $(FLOW_SYNTH_IN)))
+
+$(FLOW_STAMPS)/floorplan.sum: $(FLOW_STAMPS)/synth.sum flow-force
+	@$(call flow_sum,cat $<; sha1sum $(FLOW_FLOOR_IN))
+
+$(FLOW_STAMPS)/global_place.sum: $(FLOW_STAMPS)/floorplan.sum flow-force
+	@$(call flow_sum,cat $<; sha1sum $(FLOW_PLACE_IN))
+
+$(FLOW_STAMPS)/place.sum: $(FLOW_STAMPS)/global_place.sum flow-force
+	@$(call flow_sum,cat $<)
+
+flow-force:
+
+# A stage whose result is gone reruns whatever its sum says.
+flow_missing = $(if $(wildcard $(FLOW_RESULTS)/$(1)),,flow-force)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-# A stage reruns from scratch when its own inputs or the stage before it
-# changed, and leaves the earlier databases alone.
-$(FLOW_STAMPS)/synth: $(FLOW_SYNTH_IN)
+# ORFS compares dates as well, so only its do- targets run after synthesis.
+# Each stage starts from its own clean state and leaves earlier results
+# alone.
+$(FLOW_STAMPS)/synth: $(FLOW_STAMPS)/synth.sum $(call flow_missing,1_synth.odb)
 	$(ORFS) clean_synth
 	$(ORFS) synth
-	mkdir -p $(@D) && touch $@
+	touch $@
 
-$(FLOW_STAMPS)/floorplan: $(FLOW_STAMPS)/synth $(FLOW_FLOOR_IN)
+$(FLOW_STAMPS)/floorplan: $(FLOW_STAMPS)/floorplan.sum $(FLOW_STAMPS)/synth \
+                          $(call flow_missing,2_floorplan.odb)
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 	touch $@
 
-$(FLOW_STAMPS)/global_place: $(FLOW_STAMPS)/floorplan $(FLOW_PLACE_IN)
+$(FLOW_STAMPS)/global_place: $(FLOW_STAMPS)/global_place.sum $(FLOW_STAMPS)/floorplan \
+                             $(call flow_missing,3_3_place_gp.odb)
 	$(ORFS) clean_place
-	$(ORFS) 3_3_place_gp
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
-$(FLOW_STAMPS)/place: $(FLOW_STAMPS)/global_place
-	$(ORFS) place
+$(FLOW_STAMPS)/place: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/global_place \
+                      $(call flow_missing,3_place.odb)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
 synth: $(FLOW_STAMPS)/synth
