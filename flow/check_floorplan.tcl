@@ -127,6 +127,82 @@ foreach master [array names expected] {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM pin registers
+# ----------------------------------------------------------------------------
+
+# Distance from register centre to pin centre. A capture register has
+# about 1 ns for its wire at the slow corner. Launch registers take the
+# rows behind them.
+set capture_reach 20.0
+set launch_reach  40.0
+
+# Flops within depth gates of a net, upstream or downstream
+proc pin_flops {net depth upstream} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {$upstream ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      if {$upstream || [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+      continue
+    }
+    if {$depth == 0} {
+      continue
+    }
+    foreach next [$inst getITerms] {
+      set pass [expr {$upstream ? [$next isInputSignal] : [$next isOutputSignal]}]
+      if {$pass && [$next getNet] ne "NULL"} {
+        lappend found {*}[pin_flops [$next getNet] [expr {$depth - 1}] $upstream]
+      }
+    }
+  }
+  return $found
+}
+
+foreach inst $macros {
+  regsub {[./]u_macro$} [$inst getName] {} wrapper
+  set worst(capture) {0 {}}
+  set worst(launch)  {0 {}}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set kind [expr {[$iterm isInputSignal] ? "launch" : "capture"}]
+    set pin  [$iterm getBBox]
+    foreach flop [pin_flops $net 2 [expr {$kind eq "launch"}]] {
+      if {[string first $wrapper [$flop getName]] != 0} {
+        continue
+      }
+      set box [$flop getBBox]
+      set distance [expr {(abs([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) \
+        + abs([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax])) / 2.0 / $dbu}]
+      if {$distance > [lindex $worst($kind) 0]} {
+        set worst($kind) [list $distance [$flop getName]]
+      }
+    }
+  }
+  foreach kind {capture launch} {
+    lassign $worst($kind) distance flop
+    set reach [set ${kind}_reach]
+    if {$flop eq ""} {
+      fail "$wrapper has no $kind registers at its pins"
+    } elseif {$distance > $reach} {
+      fail [format "%s %s register %s is %.1f um from its pin, over %.0f um" $wrapper $kind $flop $distance $reach]
+    } else {
+      pass [format "%s %s registers within %.1f um of their pins" $wrapper $kind $distance]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
 

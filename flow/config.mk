@@ -122,6 +122,8 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# The SRAM pin registers are fixed beside their pins ahead of placement.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/sram_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 

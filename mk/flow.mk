@@ -21,7 +21,7 @@ FLOW_SDC       := $(wildcard constraints/*.sdc)
 FLOW_SYNTH_IN  := $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/synth.tcl flow/abc.script
 FLOW_FLOOR_IN  := flow/make_tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
                   flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl flow/pin_place.tcl
-FLOW_PLACE_IN  := flow/global_connect.tcl
+FLOW_PLACE_IN  := flow/sram_registers.tcl flow/global_connect.tcl
 
 .PHONY: synth floorplan place flow-ci early check-floorplan flow-image flow-force
 
