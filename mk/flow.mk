@@ -23,7 +23,7 @@ FLOW_FLOOR_IN  := flow/make_tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl 
                   flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl flow/pin_place.tcl
 FLOW_PLACE_IN  := flow/sram_registers.tcl flow/global_connect.tcl
 
-.PHONY: synth floorplan place flow-ci early check-floorplan flow-image flow-force
+.PHONY: synth floorplan place flow-ci flow-report early check-floorplan flow-image flow-force
 
 # ----------------------------------------------------------------------------
 # Input sums
@@ -111,12 +111,18 @@ check-floorplan: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(CHECK_DATABASE)),$(
 	FLOW_DATABASE=$(CHECK_DATABASE) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
+# Slow-corner setup summary and the worst paths after placement
+flow-report: $(FLOW_STAMPS)/place
+	FLOW_DATABASE=$(FLOW_RESULTS)/3_place.odb FLOW_MODE=func \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
 early: $(FLOW_STAMPS)/place
 	signoff run signoff/dabchick_enc.toml --early $(FLOW_RESULTS)/3_place.odb
 
-# The picture goes through a DEF and KLayout, since the GUI needs a display.
+# KLayout draws the picture from a list of cell outlines, since the
+# OpenROAD GUI needs a display.
 flow-image: $(FLOW_STAMPS)/place
-	FLOW_DATABASE=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(FLOW_WORK)/placed.def \
-	  openroad -no_init -no_splash -exit flow/write_def.tcl
-	FLOW_DEF=$(FLOW_WORK)/placed.def FLOW_IMAGE=$(FLOW_WORK)/placed.png \
+	FLOW_DATABASE=$(FLOW_RESULTS)/3_place.odb FLOW_BOXES=$(FLOW_WORK)/placed.boxes \
+	  openroad -no_init -no_splash -exit flow/picture_boxes.tcl
+	FLOW_BOXES=$(FLOW_WORK)/placed.boxes FLOW_IMAGE=$(FLOW_WORK)/placed.png \
 	  klayout -b -r flow/save_image.py
