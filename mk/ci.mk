@@ -4,10 +4,20 @@
 
 SIGNOFF_CONFIG := signoff/dabchick_enc.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
+CI_DATABASE     = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci signoff-function
+.PHONY: ci signoff-function ci-floorplan ci-early
 
+# Function checks of the sign-off command
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/function -j 8
 
-ci: model-test signoff-function
+# Floorplan targets on the globally placed database
+ci-floorplan: flow-ci
+	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(CI_DATABASE)
+
+# Constraints and taps on the same database
+ci-early: flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_DATABASE) --out $(BUILD)/signoff/early -j 8
+
+ci: model-test signoff-function flow-ci ci-floorplan ci-early
