@@ -633,18 +633,32 @@ RM_IHPSG13_2P_256x32_c2_bm_bist   1     702.83 x 136.97     0.096
 Total                                                         1.338
 ================================  ====  ==================  ===========
 
-With about 0.60 mm2 of standard cells after scan, clock tree and repair,
-the core is (1.338 + 0.60) / 0.53 = 3.66 mm2, and the first floorplan
-uses a die of 2419.2 x 1512.0 um (400 rows of 3.78 um). Three macros side
-by side need a core at least 2,375 um wide (3 x 784.48 um plus two gaps),
-which holds while the standard cells take at least 0.53 mm2. The outline
-is derived again from the routed cell area at RTL freeze.
+The plan assumed about 0.60 mm2 of standard cells, which gave a die of
+2419.2 x 1512.0 um. The first full-size synthesis needs more, so the
+outline is derived from the placed area instead. After scan replacement
+and ``repair_design`` the standard cells take 1.175 mm2, so the core is
+(1.175 + 1.338) / 0.53 = 4.74 mm2. The table gives the resulting
+outline.
+
+=========================  ======================  =====================
+Item                       Value                   Rule
+=========================  ======================  =====================
+Die                        2782.08 x 1738.80 um    width 1.6 x height
+Core                       2761.92 x 1723.68 um    460 rows of 3.78 um
+Core margin                10.08 um x, 7.56 um y   site and row grid
+Utilization after placing  52.8%                   53%
+Gap between strip macros   204.24 um               macros flush with edges
+=========================  ======================  =====================
+
+Three macros side by side need a core at least 2,375 um wide (3 x 784.48
+um plus two gaps), which the outline keeps with a wide margin. The
+outline is derived again from the routed cell area at RTL freeze.
 
 12.2 Regions
 ------------
 
 The SRAMs form two strips along the long edges, with one logic band of
-about 920 um between them. Each slice's two memories face the band from
+about 1,196 um between them. Each slice's two memories face the band from
 above and below its own x range, so its traffic stays vertical and
 local. The regions are listed from north to south.
 
@@ -662,8 +676,10 @@ Band, bottom       row lifting, coefficient ports and lanes under their
 South strip        Y, Co and Cg coefficient buffers, MX, pins facing the band
 =================  ==========================================================
 
-Chain stages stand near x = 0, 800, 1,600 and 2,400 um, and the chain
-pins sit on Metal3 in the chain channel on both edges at equal offsets.
+The first and last chain stages stand at the west and east edges and the
+middle stages about a third of the width apart, and the chain pins sit on
+Metal3 in the chain channel on both edges at equal offsets. The SRAM pin
+registers are fixed on the rows along each macro's pin edge by the flow.
 The north pins are spread over the width of all three north macros, so
 that the 244 signals cross the north strip on TopMetal1 between the
 supply straps, which are placed first.
