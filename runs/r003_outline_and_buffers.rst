@@ -2,9 +2,9 @@
 .. r003_outline_and_buffers.rst    ABC buffering, new outline, guided placement
 .. ===========================================================================
 
-==============================================
+==================================================
 r003: ABC Buffering, New Outline, Guided Placement
-==============================================
+==================================================
 
 Three changes followed r001, each run through detailed placement at
 9.433 ns with 6 threads. "Pre" is the RTL of 2856a6e, "post" the RTL of
