@@ -55,9 +55,12 @@ The core reset takes effect in two steps, so an instance never presents a
 partly cleared word to its neighbour. Counting rising ``clk`` edges from
 the first one that samples ``rst_n`` low (edge 1):
 
-* at edge 2 the pixel tap and the code slot insertion are switched off;
-* at edge 3 the datapath, FIFO, flags, shadow settings and tile parity are
-  cleared.
+* edge 2 is the last edge at which the pixel tap takes a pixel and the
+  code slot insertion loads a word into the fourth stage, and both are
+  off from edge 3;
+* after edge 3 the datapath, FIFO, flags, shadow settings and tile parity
+  are cleared, so the last word that can be inserted was complete when
+  it was loaded.
 
 The release mirrors this. Counting from the first edge that samples
 ``rst_n`` high (edge 1), the datapath leaves reset at edge 3, and the tap
@@ -132,7 +135,9 @@ acknowledge of a write until the copy that includes it is complete.
 
 With the instance idle and no copy in progress, a write acknowledged at a
 ``cfg_clk`` edge is in the shadow within 5 ``cfg_clk`` cycles plus 10
-``clk`` cycles of that edge. A start pixel after that time sees the new
+``clk`` cycles of that edge, plus one ``clk`` cycle for every start pixel
+of any destination that stands at the pixel tap meanwhile, since the
+shadow load waits out such cycles. A start pixel after that time sees the new
 value. A tile that is started earlier is coded with the old settings,
 because no copy runs during a tile.
 

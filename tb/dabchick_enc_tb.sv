@@ -833,13 +833,14 @@ module dabchick_enc_tb;
   endfunction
 
   // Core reset of six cycles, applied after the current edge.
-  // Insertion stops from edge 2 and resumes at edge 3 after release.
+  // Edge 2 is the last edge that may insert; insertion resumes at edge 3
+  // after release.
   task automatic core_reset(output longint release_edge);
     longint first;
     first = cycle + 1;
     rst_n = 1'b0;
-    abandon_edge = first + 1;
-    insert_blocked_from = first + 1;
+    abandon_edge = first + 2;
+    insert_blocked_from = first + 2;
     insert_blocked_until = NEVER;
     busy_from = first + 3;
     busy_until = NEVER;
