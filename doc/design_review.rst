@@ -18,10 +18,12 @@ testbench run (``+test=NAME``) or flow run that covers it.
 =====  ===========================================  ========  ==========================================  ======================
 Item   Failing case                                 Severity  Fix                                         Covered by
 =====  ===========================================  ========  ==========================================  ======================
-R1     Settings copied at tile start: the first     high      Copy while idle after every acknowledged    ``regport``,
-       tile after writing IDs 0 to 3 is compared              write, enable bit reset to 0, tile-free     ``workload``,
-       with the old ID and taken by no instance               flag low until enabled and copied, copy     ``cfg_reset``
-       or by all four                                         latency stated (specification 2.4)
+R1     Settings copied at tile start: the first     high      Copy while idle after every acknowledged    ``regport``
+       tile after writing IDs 0 to 3 is compared              write, enable bit reset to 0, tile-free     (start pixel swept
+       with the old ID and taken by no instance               flag low until enabled and copied, copy     across the copy),
+       or by all four                                         latency stated (specification 2.4)          ``workload``,
+                                                                                                          ``cfg_reset``,
+                                                                                                          ``errors``
 R2     Quantizer 7: +67 and +195 leave the same     high      Quantizers 0 to 6, byte holds significance  ``workload`` (case
        residual byte, so the refiner cannot know              flag, sign and six dropped bits             ``noise_q6``), model
        whether to send a first sign                           (specification 6.3)                         self-test
@@ -36,9 +38,11 @@ R5     Rising-edge SRAM input registers miss the    high      Falling-edge regis
 R6     A full flag from the far-east FIFO reaches   medium    Credits in the word merge, counted against  ``contention``
        the west coders about eight cycles late,               free entries less words in flight
        and about 20 words overrun it
-R7     The SRAM BIST enable switches beside         medium    Test access through the functional port,    ``mbist``
-       accesses and in scan shift                             BIST pins tied inactive, idle only,
-                                                              enables low under ``scan_en``
+R7     The SRAM BIST enable switches beside         medium    Test access through the functional port,    ``mbist``; the tied
+       accesses and in scan shift                             BIST pins tied inactive, idle only,         BIST pins and the
+                                                              enables low under ``scan_en``               enables under
+                                                                                                          ``scan_en`` are not
+                                                                                                          run
 R8     The schedule counted coding time, not        medium    In-place layout with four coefficients of   ``workload``
        accesses to the single buffer port                     one subband per word, schedule counted in   (``FIGURE
                                                               port accesses (specification 8.1)           first_pass_cycles``)
