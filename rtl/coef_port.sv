@@ -32,84 +32,88 @@ module coef_port (
 );
 
   // ==========================================================================
-  // Coder request stage
+  // Arbitration
   // ==========================================================================
 
-  // The coder sits in the middle of the band, too far from the buffer for the
-  // half period ahead of the pin registers, so its read is registered once
-  // more here beside the buffer.
-  logic       coder_port_req;
-  logic [9:0] coder_port_addr;
+  logic        test_grant;
+  logic        pick_req;
+  logic        pick_we;
+  logic [9:0]  pick_addr;
+  logic [63:0] pick_wdata;
+  logic [63:0] pick_wmask;
 
+  assign column_grant = column_req & ~coder_req;
+  assign row_grant    = row_req & ~coder_req & ~column_req;
+  assign test_grant   = test_req & ~coder_req & ~column_req & ~row_req;
+
+  always_comb begin
+    pick_req   = 1'b1;
+    pick_we    = 1'b0;
+    pick_addr  = coder_addr;
+    pick_wdata = row_wdata;
+    pick_wmask = {64{1'b1}};
+    if (coder_req) begin
+      pick_addr = coder_addr;
+    end else if (column_req) begin
+      pick_we    = column_we;
+      pick_addr  = column_addr;
+      pick_wdata = column_wdata;
+      pick_wmask = column_wmask;
+    end else if (row_req) begin
+      pick_we    = row_we;
+      pick_addr  = row_addr;
+      pick_wdata = row_wdata;
+    end else begin
+      pick_req   = test_req;
+      pick_we    = test_we;
+      pick_addr  = test_addr;
+      pick_wdata = test_wdata;
+    end
+  end
+
+  // ==========================================================================
+  // Request stage
+  // ==========================================================================
+
+  // The requesters and this mux sit near the middle of the slice, while the
+  // data pins spread over 770 um of the buffer's edge. The granted request
+  // is registered here, and this stage belongs beside the pins, so that the
+  // half period ahead of the pin registers carries a short wire only. Every
+  // access is performed one cycle after its grant.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coder_port_req <= 1'b0;
+      ram_req <= 1'b0;
     end else begin
-      coder_port_req <= coder_req;
+      ram_req <= pick_req;
     end
   end
 
   always_ff @(posedge clk) begin
-    coder_port_addr <= coder_addr;
-  end
-
-  // ==========================================================================
-  // Arbitration
-  // ==========================================================================
-
-  // Every request arrives from a rising-edge register, and this mux is the
-  // only logic in the half period ahead of the buffer's falling-edge
-  // registers.
-  logic test_grant;
-
-  assign column_grant = column_req & ~coder_port_req;
-  assign row_grant    = row_req & ~coder_port_req & ~column_req;
-  assign test_grant   = test_req & ~coder_port_req & ~column_req & ~row_req;
-
-  always_comb begin
-    ram_req   = 1'b1;
-    ram_we    = 1'b0;
-    ram_addr  = coder_port_addr;
-    ram_wdata = row_wdata;
-    ram_wmask = {64{1'b1}};
-    if (coder_port_req) begin
-      ram_addr = coder_port_addr;
-    end else if (column_req) begin
-      ram_we    = column_we;
-      ram_addr  = column_addr;
-      ram_wdata = column_wdata;
-      ram_wmask = column_wmask;
-    end else if (row_req) begin
-      ram_we    = row_we;
-      ram_addr  = row_addr;
-      ram_wdata = row_wdata;
-    end else begin
-      ram_req   = test_req;
-      ram_we    = test_we;
-      ram_addr  = test_addr;
-      ram_wdata = test_wdata;
-    end
+    ram_we    <= pick_we;
+    ram_addr  <= pick_addr;
+    ram_wdata <= pick_wdata;
+    ram_wmask <= pick_wmask;
   end
 
   // ==========================================================================
   // Read return
   // ==========================================================================
 
-  // Read data sit in the capture register two cycles after the grant.
-  logic [1:0] row_read;
-  logic [1:0] test_read;
+  // Read data sit in the capture register three cycles after the grant.
+  logic [2:0] row_read;
+  logic [2:0] test_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_read  <= 2'b00;
-      test_read <= 2'b00;
+      row_read  <= 3'b000;
+      test_read <= 3'b000;
     end else begin
-      row_read  <= {row_read[0], row_grant & ~row_we};
-      test_read <= {test_read[0], test_grant & ~test_we};
+      row_read  <= {row_read[1:0], row_grant & ~row_we};
+      test_read <= {test_read[1:0], test_grant & ~test_we};
     end
   end
 
-  assign row_rvalid  = row_read[1];
-  assign test_rvalid = test_read[1];
+  assign row_rvalid  = row_read[2];
+  assign test_rvalid = test_read[2];
 
 endmodule

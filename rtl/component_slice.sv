@@ -93,9 +93,6 @@ module component_slice #(
   logic        row_grant;
   logic        row_rvalid;
   logic        coef_test_req;
-  logic        coef_test_we;
-  logic [9:0]  coef_test_addr;
-  logic [63:0] coef_test_wdata;
   logic        coef_test_rvalid;
   logic        coef_req;
   logic        coef_we;
@@ -104,24 +101,9 @@ module component_slice #(
   logic [63:0] coef_wmask;
   logic [63:0] coef_rdata;
 
-  // Test requests come from the port under the north pins, so each buffer
-  // gets its own copy registered beside it. The copies load only with their
-  // own request, which also keeps synthesis from merging them into one.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      coef_test_req <= 1'b0;
-    end else begin
-      coef_test_req <= test_req & ~test_mem;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (test_req && !test_mem) begin
-      coef_test_we    <= test_we;
-      coef_test_addr  <= test_addr;
-      coef_test_wdata <= test_wdata;
-    end
-  end
+  // The port registers test requests after its mux, so they need no copy
+  // here.
+  assign coef_test_req = test_req & ~test_mem;
 
   coef_port u_coef_port (
     .clk          (clk),
@@ -141,9 +123,9 @@ module component_slice #(
     .row_grant    (row_grant),
     .row_rvalid   (row_rvalid),
     .test_req     (coef_test_req),
-    .test_we      (coef_test_we),
-    .test_addr    (coef_test_addr),
-    .test_wdata   (coef_test_wdata),
+    .test_we      (test_we),
+    .test_addr    (test_addr),
+    .test_wdata   (test_wdata),
     .test_rvalid  (coef_test_rvalid),
     .ram_req      (coef_req),
     .ram_we       (coef_we),

@@ -148,9 +148,10 @@ module row_lift (
   // Word buffer and serializer
   // ==========================================================================
 
-  // Two words are held ahead of the lifting, counting reads in flight. A
-  // sample that completes an output word waits while the previous words
-  // are still unwritten, so they are never overwritten.
+  // Two words are held ahead of the lifting, counting reads in flight, and a
+  // pop returns its credit in the same cycle. A sample that completes an
+  // output word waits while the previous words are still unwritten, so they
+  // are never overwritten.
   logic [63:0] words [2];
   logic        push_slot;
   logic        pop_slot;
@@ -316,15 +317,21 @@ module row_lift (
 
   // An output word of the high half may land on a word of the same row that
   // has not been read yet, so it waits until the read address has passed it.
+  // Reads go ahead of writes: data come three cycles after the grant and a
+  // word lasts four samples, so a read held back behind a write would starve
+  // the lifting. An output word pair still has eight samples for its two
+  // writes.
+  logic read_want;
   logic write_s;
   logic write_d;
   logic d_ready;
 
   assign d_ready   = all_read | (hold_d_address < read_address);
   assign load      = active & (~port_req | port_grant);
-  assign write_s   = pending_s;
-  assign write_d   = ~pending_s & pending_d & d_ready;
-  assign read_load = load & ~write_s & ~write_d & ~all_read & ({1'b0, held_words} + {1'b0, outstanding} < 3'd2);
+  assign read_want = ~all_read & ({1'b0, held_words} + {1'b0, outstanding} < {2'b01, pop});
+  assign read_load = load & read_want;
+  assign write_s   = pending_s & ~read_want;
+  assign write_d   = ~pending_s & pending_d & d_ready & ~read_want;
   assign finish    = active & out_finished & ~pending_s & ~pending_d & (~port_req | port_grant);
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -358,7 +365,7 @@ module row_lift (
     if (load) begin
       port_we    <= write_s | write_d;
       port_addr  <= write_s ? hold_s_address : (write_d ? hold_d_address : read_address);
-      port_wdata <= write_s ? hold_s : hold_d;
+      port_wdata <= pending_s ? hold_s : hold_d;
     end
   end
 

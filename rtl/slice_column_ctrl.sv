@@ -28,10 +28,11 @@ module slice_column_ctrl #(
 );
 
   // Writes trail reads by five slots of one read and one write. A pair is
-  // in the lane four cycles after the grant of the read that completes it,
-  // and its even row is loaded six operations later at the earliest. The
-  // pair that reuses its lane buffer completes four read slots later, after
-  // its odd row has been loaded, so stalls never overwrite a pending pair.
+  // stored in the lane five cycles after the grant of the read that
+  // completes it, and its even row is loaded six operations after that
+  // grant at the earliest, so it is always there in time. The pair that
+  // reuses its lane buffer completes four read slots later, after its odd
+  // row has been loaded, so stalls never overwrite a pending pair.
   localparam int LAG = 5;
 
   logic gclk;
@@ -251,33 +252,33 @@ module slice_column_ctrl #(
   // Lane events
   // ==========================================================================
 
-  // A read's data reach the lanes two cycles after its grant. A flush takes
-  // the same path without a port access.
+  // A read's data reach the lanes three cycles after its grant. A flush
+  // takes the same path without a port access.
   logic       event_now;
-  logic [1:0] event_valid;
-  logic [1:0] event_flush;
-  logic [1:0] event_start;
-  logic [1:0] event_side;
+  logic [2:0] event_valid;
+  logic [2:0] event_flush;
+  logic [2:0] event_start;
+  logic [2:0] event_side;
 
   assign event_now = (port_req & ~port_we & port_grant) | flush_q;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      event_valid <= 2'b00;
+      event_valid <= 3'b000;
     end else begin
-      event_valid <= {event_valid[0], event_now};
+      event_valid <= {event_valid[1:0], event_now};
     end
   end
 
   always_ff @(posedge gclk) begin
-    event_flush <= {event_flush[0], flush_q};
-    event_start <= {event_start[0], event_first};
-    event_side  <= {event_side[0], event_half};
+    event_flush <= {event_flush[1:0], flush_q};
+    event_start <= {event_start[1:0], event_first};
+    event_side  <= {event_side[1:0], event_half};
   end
 
-  assign lane_valid = event_valid[1];
-  assign lane_last  = event_flush[1];
-  assign lane_first = event_start[1];
-  assign lane_half  = event_side[1];
+  assign lane_valid = event_valid[2];
+  assign lane_last  = event_flush[2];
+  assign lane_first = event_start[2];
+  assign lane_half  = event_side[2];
 
 endmodule
