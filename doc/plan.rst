@@ -571,12 +571,13 @@ test_rdata               out   64
 =======================  ====  =====  ==============================================================
 
 The settings inputs are stable from ``sample_first`` until ``done``.
-Every request from a unit that is not placed beside a memory (the
-coder's reads and residual writes, the SRAM test port) passes one more
-rising-edge register inside the slice, placed beside that memory, before
-the arbitration mux. The test request is registered twice for that
-reason, once beside each buffer. The
-slice starts with ``CREDITS`` credits after reset, sends a word only with
+The coefficient port registers its arbitrated request (enable, write,
+address, data and mask) on the rising edge after its mux, beside the
+buffer's pins, so that the half cycle ahead of the falling-edge
+registers holds only a wire. Row and column reads therefore return three
+cycles after their grant. Toward the residual buffer, the coder's writes
+and the SRAM test request pass one more rising-edge register beside that
+buffer before its mux. The slice starts with ``CREDITS`` credits after reset, sends a word only with
 a credit, and gets one back with each ``word_credit`` pulse.
 
 11.4 Coder and refiner
@@ -739,8 +740,11 @@ left for the wire to the capture register, so that register sits within
 about 20 um of its pin. The macros need 0.8 to 1.05 ns of hold on address
 and data at the slow corner and have a negative setup, so address, data
 and enables are launched by falling-edge registers beside the pins. This
-gives about 4 ns of hold margin, and the half cycle ahead of those
-registers carries only the port's arbitration mux.
+gives about 4 ns of hold margin. The half cycle ahead of those registers
+carries a wire from a rising-edge register beside the pins (coefficient
+buffers), or at most a two-way mux from registers beside them (residual
+buffers and FIFO). The flow fixes the pin registers, and the registers
+that feed them directly, on the rows along each pin edge.
 
 14.3 Coder loops
 ----------------
