@@ -194,7 +194,24 @@ foreach macro [$block getInsts] {
     utl::error FLW 920 "SRAM [$macro getName] has [llength $launch] launch and [llength $capture] capture registers."
   }
 
-  set rows [sram_registers::rows_beside $macro $pins_low 8]
+  # A rising-edge register that drives a launch register directly holds the
+  # port's arbitrated request, and has only half a cycle to reach it, so it
+  # stands on the rows just beyond.
+  set feed {}
+  foreach entry $launch {
+    lassign $entry pin_x flop
+    set data [$flop findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    foreach source [lsort -unique [sram_registers::drivers [$data getNet] 0]] {
+      if {[string first $wrapper [$source getName]] != 0} {
+        lappend feed [list $pin_x $source]
+      }
+    }
+  }
+
+  set rows [sram_registers::rows_beside $macro $pins_low 12]
   array unset taken
   foreach row $rows {
     set taken($row) {}
@@ -207,12 +224,12 @@ foreach macro [$block getInsts] {
   # Each group goes west to east, with names breaking ties, so that the
   # result does not depend on the order of the database.
   array unset target
-  foreach entry [concat $capture $launch] {
+  foreach entry [concat $capture $launch $feed] {
     lassign $entry pin_x flop
     lappend target($flop) $pin_x
   }
   set order {}
-  foreach group [list $capture $launch] {
+  foreach group [list $capture $launch $feed] {
     set members {}
     foreach flop [lsort -unique [lmap entry $group {lindex $entry 1}]] {
       set xs $target($flop)
@@ -238,8 +255,9 @@ foreach macro [$block getInsts] {
     set box [$flop getBBox]
     set farthest [expr {max($farthest, abs(([$box xMin] + [$box xMax]) / 2 - $x) + $taken(distance,$row))}]
   }
-  puts [format "SRAM %-28s %3d capture and %3d launch registers fixed, farthest %.1f um from its pins" \
+  puts [format "SRAM %-28s %3d capture, %3d launch and %3d feeding registers fixed, farthest %.1f um from its pins" \
     $wrapper [llength [lsort -unique [lmap entry $capture {lindex $entry 1}]]] \
-    [llength [lsort -unique [lmap entry $launch {lindex $entry 1}]]] [expr {double($farthest) / $dbu}]]
+    [llength [lsort -unique [lmap entry $launch {lindex $entry 1}]]] \
+    [llength [lsort -unique [lmap entry $feed {lindex $entry 1}]]] [expr {double($farthest) / $dbu}]]
 }
 puts "SRAM registers: $fixed fixed beside their pins"
