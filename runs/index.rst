@@ -20,4 +20,5 @@ Run    Commit    Stage reached   WNS ns    TNS ns    Hold ns   Overflow  DRC    
 r001   c561eee   detail place    -2.84     -206.75   n/a       n/a       n/a    1.516        ``r001_first_placement.rst``
 r002   2300292   bench (Yosys)   n/a       n/a       n/a       n/a       n/a    n/a          ``r002_synthesis_mismatch.rst``
 r003   a381a09   detail place    -2.07     -72.96    n/a       n/a       n/a    1.175        ``r003_outline_and_buffers.rst``
+r004   be2b037   detail place    +0.062    -42.19    n/a       n/a       n/a    1.180        ``r004_placement_met.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
