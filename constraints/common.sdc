@@ -77,7 +77,12 @@ set_input_delay {*}$config_outside 0.0 [get_ports cfg_rst_n]
 
 # rst_n and cfg_rst_n are asynchronous and synchronized inside. The bound
 # keeps each reset wire, and in shift mode its bypass net, within 4.5 ns.
-set_max_delay -ignore_clock_latency 4.5 -from [get_ports {rst_n cfg_rst_n}]
+# It ends at the first synchronizer stages and the asynchronous register
+# pins. The bypass also feeds the synchronous reset terms of the datapath,
+# whose D pins capture nothing while scan_en is high, so those paths keep
+# the port's ordinary budget from its clock.
+set reset_ends [concat [get_pins {u_*rst_sync.stage1*/D}] [all_registers -async_pins]]
+set_max_delay -ignore_clock_latency 4.5 -from [get_ports {rst_n cfg_rst_n}] -to $reset_ends
 # An asynchronous reset input has no edge to hold against.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 

@@ -30,9 +30,25 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/common.sdc
 
 # ----------------------------------------------------------------------------
-# Scan outputs
+# Scan data
 # ----------------------------------------------------------------------------
 
-# scan_out carries chain data only while scan_en is high. Its shift budget
-# is timed in the shift mode, and its value is not used here.
+# Chains 0 to 6 run on clk and chain 7 on cfg_clk.
+set core_scan_in {}
+for {set chain 0} {$chain < 7} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+}
+
+# scan_in reaches only scan inputs, which ignore it while scan_en is 0,
+# but the flops' setup checks on them stay timed. Every chain on clk starts
+# on a falling-edge flop, so the input takes 2 ns, as in the flow, to fit
+# half a period.
+set_input_delay  {*}$core_outside   -max 2.0 [get_ports $core_scan_in]
+set_input_delay  {*}$core_outside   -min 0.0 [get_ports $core_scan_in]
+set_input_delay  {*}$config_outside -max 8.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$config_outside -min 0.0 [get_ports {scan_in[7]}]
+
+# scan_out carries chain data only while scan_en is high, and its budget
+# of 10 ns is timed in the shift mode at 40 ns. Here the last flop of each
+# chain drives it with functional data that nothing outside reads.
 set_false_path -to [get_ports scan_out*]

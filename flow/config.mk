@@ -28,7 +28,10 @@ ifeq ($(origin VERILOG_FILES),undefined)
     $(PROJECT_DIR)/design.json))
 endif
 
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# The flow times both modes at once from flow.sdc, and sign-off takes
+# func.sdc and shift.sdc one mode at a time.
+export PROJECT_SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export SDC_FILE         = $(PROJECT_SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Memories and corners
@@ -127,10 +130,38 @@ export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/sram_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 
+# Chains are stitched on the globally placed cells, ahead of the repair
+# that buffers the scan enable and the long chain legs.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 holds on the tree as well.
+# clock_tree.tcl places the root and the trunk and hands the tree builder
+# the trunk, the gated nets and cfg_clk. The kit's fanout limit of 8 holds
+# on the tree as well. Buffers every 300 um gave the least spread between
+# free, gated and falling-edge registers on the first placement (0.54 ns,
+# against 1.05 ns at 100 um and 0.62 ns at 400 um).
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL      = $(FLOW_DIR)/clock_tree.tcl
+
+# Port budgets follow the built tree, so timing is repaired only after
+# clock_repair.tcl has read the SDC again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Antennas are repaired after global routing, and again after detailed
+# routing only if some remain.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Decap cells break M1.b on this kit, so only plain fill cells are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -120,15 +120,61 @@ set clock_track [lindex $free_tracks $clock_index]
 set free_tracks [lreplace $free_tracks [expr {$clock_index - 2}] [expr {$clock_index + 2}]]
 
 # ----------------------------------------------------------------------------
+# Scan pins
+# ----------------------------------------------------------------------------
+
+# Chains on clk are vertical strips of the core from west to east in the
+# order of their index, and each starts and ends at the top of its strip.
+# Its scan_in and scan_out take the free tracks nearest the strip centre.
+# The chain on cfg_clk stays in the centre beside the register file.
+set scan_clocks {
+  clk     {0 1 2 3 4 5 6}
+  cfg_clk {7}
+}
+
+proc nearest_track {tracks target} {
+  set best 0
+  for {set i 0} {$i < [llength $tracks]} {incr i} {
+    if {abs([lindex $tracks $i] - $target) < abs([lindex $tracks $best] - $target)} {
+      set best $i
+    }
+  }
+  return $best
+}
+
+set core        [$block getCoreArea]
+set scan_tracks [dict create]
+dict for {clock chains} $scan_clocks {
+  set strip [expr {double([$core dx]) / [llength $chains]}]
+  set index 0
+  foreach chain $chains {
+    set target [expr {$clock eq "clk" ? [$core xMin] + ($index + 0.5) * $strip : $centre}]
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      if {[lsearch -exact $signal_ports $port] < 0} {
+        utl::error FLW 915 "Scan port $port is missing."
+      }
+      set i [nearest_track $free_tracks $target]
+      dict set scan_tracks $port [lindex $free_tracks $i]
+      set free_tracks [lreplace $free_tracks $i $i]
+    }
+    incr index
+  }
+}
+set scan_ports [lsearch -all -inline -regexp $signal_ports {^scan_(in|out)\[}]
+if {[llength $scan_ports] != [dict size $scan_tracks]} {
+  utl::error FLW 916 "[llength $scan_ports] scan data ports, but [dict size $scan_tracks] are placed."
+}
+
+# ----------------------------------------------------------------------------
 # North pins
 # ----------------------------------------------------------------------------
 
-# West to east: scan and test inputs, configuration side and resets in the
-# centre around the clock, then flags and test outputs.
+# West to east: test inputs, configuration side and resets in the centre
+# around the clock, then flags and test outputs.
 set north_groups {
-  scan_in* scan_en test_mode mbist_en mbist_sel* mbist_addr* mbist_wen mbist_ren mbist_wdata*
+  scan_en test_mode mbist_en mbist_sel* mbist_addr* mbist_wen mbist_ren mbist_wdata*
   rst_n cfg_rst_n cfg_clk reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*
-  flag_* mbist_rvalid mbist_rdata* scan_out*
+  flag_* mbist_rvalid mbist_rdata*
 }
 
 set north_ports {}
@@ -141,7 +187,7 @@ foreach pattern $north_groups {
 }
 foreach port $signal_ports {
   if {$port ne "clk" && ![string match west_* $port] && ![string match east_* $port] \
-      && [lsearch -exact $north_ports $port] < 0} {
+      && ![dict exists $scan_tracks $port] && [lsearch -exact $north_ports $port] < 0} {
     utl::error FLW 913 "Port $port belongs to no north group."
   }
 }
@@ -165,4 +211,10 @@ for {set i 0} {$i < $count} {incr i} {
     -location [list [microns $x] $north_y] -pin_size $pin_size -force_to_die_boundary
 }
 
-puts "Pins: [llength $west_ports] chain pairs, $count north pins on $slots free tracks, clk at [microns $clock_track]"
+dict for {port x} $scan_tracks {
+  place_pin -pin_name $port -layer TopMetal1 -location [list [microns $x] $north_y] \
+    -pin_size $pin_size -force_to_die_boundary
+}
+
+puts "Pins: [llength $west_ports] chain pairs, $count north pins on $slots free tracks,\
+  [dict size $scan_tracks] scan pins above their strips, clk at [microns $clock_track]"

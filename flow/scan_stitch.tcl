@@ -335,6 +335,37 @@ proc scan::order {items start_x start_y row_height} {
   return $best
 }
 
+# Walk that ends near the finish point. When the start lies on the finish
+# side of the items, the walk goes out over the half nearer the start and
+# comes back over the other half, so no chain ends on a long leg.
+proc scan::round_trip {items start_x start_y finish_y row_height} {
+  if {[llength $items] < 2} {
+    return $items
+  }
+  set ys   [lmap item $items {lindex $item 2}]
+  set low  [tcl::mathfunc::min {*}$ys]
+  set high [tcl::mathfunc::max {*}$ys]
+  set middle [expr {($low + $high) / 2.0}]
+  if {($start_y > $middle) != ($finish_y > $middle)} {
+    return [order $items $start_x $start_y $row_height]
+  }
+  set sorted [lsort -real -index 1 $items]
+  set half   [expr {[llength $sorted] / 2}]
+  set west   [lrange $sorted 0 [expr {$half - 1}]]
+  set east   [lrange $sorted $half end]
+  set west_x [lindex [lindex $west end] 1]
+  if {abs($start_x - $west_x) <= abs($start_x - [lindex [lindex $east 0] 1])} {
+    set outward $west
+    set back    $east
+  } else {
+    set outward $east
+    set back    $west
+  }
+  set outward [order $outward $start_x $start_y $row_height]
+  lassign [lindex $outward end] name end_x end_y
+  return [concat $outward [order $back $end_x $end_y $row_height]]
+}
+
 # Cut items sorted west to east into groups of the given total weights
 proc scan::cut {items weights targets} {
   set groups  {}
@@ -533,7 +564,8 @@ dict for {port chain_list} $chain_clocks {
     if {[llength $falling]} {
       lassign [lindex $falling end] name start_x start_y
     }
-    set rising [scan::order [lindex $rising_groups $slab] $start_x $start_y $row_height]
+    lassign [scan::pin $block "scan_out\[$chain\]"] out_bterm finish_x finish_y
+    set rising [scan::round_trip [lindex $rising_groups $slab] $start_x $start_y $finish_y $row_height]
     set members {}
     foreach unit [concat $falling $rising] {
       lappend members {*}[dict get $unit_members [lindex $unit 0]]

@@ -22,8 +22,12 @@ FLOW_SYNTH_IN  := $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/synth.tcl flow/abc
 FLOW_FLOOR_IN  := flow/make_tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
                   flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl flow/pin_place.tcl
 FLOW_PLACE_IN  := flow/sram_registers.tcl flow/global_connect.tcl
+FLOW_RESIZE_IN := flow/scan_stitch.tcl
+FLOW_CTS_IN    := flow/clock_tree.tcl flow/clock_repair.tcl
+FLOW_ROUTE_IN  := flow/global_route.tcl
 
-.PHONY: synth floorplan place flow-ci flow-report early check-floorplan flow-image flow-force
+.PHONY: synth floorplan place cts route final flow-ci flow-report early check-floorplan \
+        clock-check flow-image flow-force
 
 # ----------------------------------------------------------------------------
 # Input sums
@@ -48,6 +52,15 @@ $(FLOW_STAMPS)/global_place.sum: $(FLOW_STAMPS)/floorplan.sum flow-force
 	@$(call flow_sum,cat $<; sha1sum $(FLOW_PLACE_IN))
 
 $(FLOW_STAMPS)/place.sum: $(FLOW_STAMPS)/global_place.sum flow-force
+	@$(call flow_sum,cat $<; sha1sum $(FLOW_RESIZE_IN))
+
+$(FLOW_STAMPS)/cts.sum: $(FLOW_STAMPS)/place.sum flow-force
+	@$(call flow_sum,cat $<; sha1sum $(FLOW_CTS_IN))
+
+$(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/cts.sum flow-force
+	@$(call flow_sum,cat $<; sha1sum $(FLOW_ROUTE_IN))
+
+$(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/route.sum flow-force
 	@$(call flow_sum,cat $<)
 
 flow-force:
@@ -84,9 +97,33 @@ $(FLOW_STAMPS)/place: $(FLOW_STAMPS)/place.sum $(FLOW_STAMPS)/global_place \
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+$(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/cts.sum $(FLOW_STAMPS)/place \
+                    $(call flow_missing,4_cts.odb)
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+# Global routing, antenna repair, detailed routing and fill cells
+$(FLOW_STAMPS)/route: $(FLOW_STAMPS)/route.sum $(FLOW_STAMPS)/cts \
+                      $(call flow_missing,5_route.odb)
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	touch $@
+
+# Final database, parasitics, netlist and GDS
+$(FLOW_STAMPS)/final: $(FLOW_STAMPS)/final.sum $(FLOW_STAMPS)/route \
+                      $(call flow_missing,6_final.gds)
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
 synth: $(FLOW_STAMPS)/synth
 floorplan: $(FLOW_STAMPS)/floorplan
 place: $(FLOW_STAMPS)/place
+cts: $(FLOW_STAMPS)/cts
+route: $(FLOW_STAMPS)/route
+final: $(FLOW_STAMPS)/final
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -115,6 +152,18 @@ check-floorplan: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(CHECK_DATABASE)),$(
 flow-report: $(FLOW_STAMPS)/place
 	FLOW_DATABASE=$(FLOW_RESULTS)/3_place.odb FLOW_MODE=func \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# Insertion delay, skew and port-register window at the slow corner on
+# the routed database. The limits may be set on the command line.
+CLOCK_INSERTION_MAX ?= 2.7
+CLOCK_SKEW_MAX      ?= 0.6
+CLOCK_PORT_WINDOW   ?= 0.4
+
+clock-check: $(FLOW_STAMPS)/final
+	FLOW_DATABASE=$(FLOW_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
+	CLOCK_PORT_WINDOW=$(CLOCK_PORT_WINDOW) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_check
 
 early: $(FLOW_STAMPS)/place
 	signoff run signoff/dabchick_enc.toml --early $(FLOW_RESULTS)/3_place.odb

@@ -1,0 +1,155 @@
+# ============================================================================
+# clock_repair.tcl    SRAM clock pins, port budgets and repair after the tree
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin joins the leaf nearest to it that clocks its own pin
+# registers, directly or through the inverter of a falling-edge one. A full
+# leaf first hands its load farthest from the pin to the nearest leaf of
+# the same tree with room, so every leaf keeps the fanout limit of 8.
+proc leaf_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm A] getNet]
+    }
+    return $net
+  }
+  return NULL
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+    }
+  }
+  return NULL
+}
+
+proc leaf_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc distance {box x y} {
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+# Leaves of the free tree below the trunk. Nets of the levels above them
+# would clock a moved register one buffer early, and so would the leaves
+# of the separate tree that the builder makes for the clock gates, which
+# share the trunk's name without the suffix of the register tree.
+set free_leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_*clk_trunk* [$net getName]] && [leaf_driver $net] ne "NULL"} {
+    lappend free_leaves $net
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $::clock_tree_macro_pins {
+  lassign $entry macro_name pin_name
+  set macro [$block findInst $macro_name]
+  set iterm [$macro findITerm $pin_name]
+  set pin   [$iterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  regsub {[./]u_macro$} $macro_name {} wrapper
+
+  set best {}
+  foreach inst [$block getInsts] {
+    if {[string first $wrapper [$inst getName]] != 0 || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set leaf [leaf_of [$inst findITerm CLK]]
+    if {$leaf eq "NULL" || [leaf_driver $leaf] eq "NULL"} {
+      continue
+    }
+    set reach [distance [[leaf_driver $leaf] getBBox] $pin_x $pin_y]
+    if {$best eq "" || $reach < [lindex $best 0]} {
+      set best [list $reach $leaf]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 945 "No leaf clocks the pin registers of $macro_name."
+  }
+  lassign $best reach leaf
+
+  if {[llength [leaf_loads $leaf]] >= 8} {
+    set moved {}
+    foreach load [leaf_loads $leaf] {
+      set away [distance [[$load getInst] getBBox] $pin_x $pin_y]
+      if {$moved eq "" || $away > [lindex $moved 0]} {
+        set moved [list $away $load]
+      }
+    }
+    set load [lindex $moved 1]
+    set box  [[$load getInst] getBBox]
+    regsub {^clknet_.*leaf_[0-9_]*} [$leaf getName] {} tree
+    set target {}
+    foreach other $free_leaves {
+      if {$other eq $leaf || [llength [leaf_loads $other]] >= 8
+          || ![string match "*_$tree" [$other getName]]} {
+        continue
+      }
+      set away [distance [[leaf_driver $other] getBBox] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$target eq "" || $away < [lindex $target 0]} {
+        set target [list $away $other]
+      }
+    }
+    if {$target eq ""} {
+      utl::error FLW 946 "No leaf has room for a load of [$leaf getName]."
+    }
+    $load disconnect
+    $load connect [lindex $target 1]
+    puts [format "Clock: %s/%s moved to leaf %s, %.1f um away" [[$load getInst] getName] \
+      [[$load getMTerm] getName] [[lindex $target 1] getName] [expr {[lindex $target 0] / double($dbu)}]]
+  }
+
+  $iterm connect $leaf
+  puts [format "Clock: %s/%s on leaf %s, %.1f um from its buffer, %d loads" $macro_name $pin_name \
+    [$leaf getName] [expr {$reach / double($dbu)}] [llength [leaf_loads $leaf]]]
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+
+# The budgets count from the mean arrival at the registers, which the SDC
+# finds only once the tree is built.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Setup and hold at both corners
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
