@@ -6,10 +6,15 @@ include = "signoff/dabchick_enc.limits.toml"
 design  = "design.json"
 patience = 4
 
+# variant is the flow's FLOW_VARIANT, so another run can be signed off
+# with -D variant=NAME.
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/dabchick_enc/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/dabchick_enc/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/dabchick_enc/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/dabchick_enc/$variant/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/dabchick_enc/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/dabchick_enc/$variant/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -78,3 +83,121 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+# In scan shift test_mode takes the reset ports straight to the reset nets
+# around the synchronizers. The tester holds both resets while it shifts.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan shift, and both resets are held steady while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "each reset port is sampled by a two-stage reset_sync on its own clock, and rst_n also by u_copy_rst_sync on cfg_clk for the copy acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.request"]
+reason = "the copy request crosses to cfg_clk through sync_2ff u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.acknowledge", "u_cfg_sync.dirty"]
+reason = "the copy acknowledge and the pending write cross to clk through sync_2ff u_acknowledge_sync and u_dirty_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.holding"]
+reason = "the holding register is loaded before the acknowledge rises and stays still while it is high, and the shadow loads it only on the synchronized acknowledge"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register field lies above bit 29, so writes never store the top two data bits"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The workload run codes four tiles, and its window runs from the first
+# tile's start to the end of the last stream.
+#
+# The chip feeds the TopMetal1 straps from TopMetal2 straps that cross them.
+# Those are taken as horizontal, one VDD and one VSS every 200 um and 100 um
+# apart, twice the block's own strap pitch, so each strap is fed only where
+# such a strap would cross it: VDD at y = 100 to 1,700 um and VSS at y = 200
+# to 1,600 um.
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
+sources.VDD = [
+  ["TopMetal1", 80.08, 100.0], ["TopMetal1", 80.08, 300.0], ["TopMetal1", 80.08, 500.0], ["TopMetal1", 80.08, 700.0], ["TopMetal1", 80.08, 900.0], ["TopMetal1", 80.08, 1100.0], ["TopMetal1", 80.08, 1300.0], ["TopMetal1", 80.08, 1500.0], ["TopMetal1", 80.08, 1700.0],
+  ["TopMetal1", 180.08, 100.0], ["TopMetal1", 180.08, 300.0], ["TopMetal1", 180.08, 500.0], ["TopMetal1", 180.08, 700.0], ["TopMetal1", 180.08, 900.0], ["TopMetal1", 180.08, 1100.0], ["TopMetal1", 180.08, 1300.0], ["TopMetal1", 180.08, 1500.0], ["TopMetal1", 180.08, 1700.0],
+  ["TopMetal1", 280.08, 100.0], ["TopMetal1", 280.08, 300.0], ["TopMetal1", 280.08, 500.0], ["TopMetal1", 280.08, 700.0], ["TopMetal1", 280.08, 900.0], ["TopMetal1", 280.08, 1100.0], ["TopMetal1", 280.08, 1300.0], ["TopMetal1", 280.08, 1500.0], ["TopMetal1", 280.08, 1700.0],
+  ["TopMetal1", 380.08, 100.0], ["TopMetal1", 380.08, 300.0], ["TopMetal1", 380.08, 500.0], ["TopMetal1", 380.08, 700.0], ["TopMetal1", 380.08, 900.0], ["TopMetal1", 380.08, 1100.0], ["TopMetal1", 380.08, 1300.0], ["TopMetal1", 380.08, 1500.0], ["TopMetal1", 380.08, 1700.0],
+  ["TopMetal1", 480.08, 100.0], ["TopMetal1", 480.08, 300.0], ["TopMetal1", 480.08, 500.0], ["TopMetal1", 480.08, 700.0], ["TopMetal1", 480.08, 900.0], ["TopMetal1", 480.08, 1100.0], ["TopMetal1", 480.08, 1300.0], ["TopMetal1", 480.08, 1500.0], ["TopMetal1", 480.08, 1700.0],
+  ["TopMetal1", 580.08, 100.0], ["TopMetal1", 580.08, 300.0], ["TopMetal1", 580.08, 500.0], ["TopMetal1", 580.08, 700.0], ["TopMetal1", 580.08, 900.0], ["TopMetal1", 580.08, 1100.0], ["TopMetal1", 580.08, 1300.0], ["TopMetal1", 580.08, 1500.0], ["TopMetal1", 580.08, 1700.0],
+  ["TopMetal1", 680.08, 100.0], ["TopMetal1", 680.08, 300.0], ["TopMetal1", 680.08, 500.0], ["TopMetal1", 680.08, 700.0], ["TopMetal1", 680.08, 900.0], ["TopMetal1", 680.08, 1100.0], ["TopMetal1", 680.08, 1300.0], ["TopMetal1", 680.08, 1500.0], ["TopMetal1", 680.08, 1700.0],
+  ["TopMetal1", 780.08, 100.0], ["TopMetal1", 780.08, 300.0], ["TopMetal1", 780.08, 500.0], ["TopMetal1", 780.08, 700.0], ["TopMetal1", 780.08, 900.0], ["TopMetal1", 780.08, 1100.0], ["TopMetal1", 780.08, 1300.0], ["TopMetal1", 780.08, 1500.0], ["TopMetal1", 780.08, 1700.0],
+  ["TopMetal1", 880.08, 100.0], ["TopMetal1", 880.08, 300.0], ["TopMetal1", 880.08, 500.0], ["TopMetal1", 880.08, 700.0], ["TopMetal1", 880.08, 900.0], ["TopMetal1", 880.08, 1100.0], ["TopMetal1", 880.08, 1300.0], ["TopMetal1", 880.08, 1500.0], ["TopMetal1", 880.08, 1700.0],
+  ["TopMetal1", 980.08, 100.0], ["TopMetal1", 980.08, 300.0], ["TopMetal1", 980.08, 500.0], ["TopMetal1", 980.08, 700.0], ["TopMetal1", 980.08, 900.0], ["TopMetal1", 980.08, 1100.0], ["TopMetal1", 980.08, 1300.0], ["TopMetal1", 980.08, 1500.0], ["TopMetal1", 980.08, 1700.0],
+  ["TopMetal1", 1080.08, 100.0], ["TopMetal1", 1080.08, 300.0], ["TopMetal1", 1080.08, 500.0], ["TopMetal1", 1080.08, 700.0], ["TopMetal1", 1080.08, 900.0], ["TopMetal1", 1080.08, 1100.0], ["TopMetal1", 1080.08, 1300.0], ["TopMetal1", 1080.08, 1500.0], ["TopMetal1", 1080.08, 1700.0],
+  ["TopMetal1", 1180.08, 100.0], ["TopMetal1", 1180.08, 300.0], ["TopMetal1", 1180.08, 500.0], ["TopMetal1", 1180.08, 700.0], ["TopMetal1", 1180.08, 900.0], ["TopMetal1", 1180.08, 1100.0], ["TopMetal1", 1180.08, 1300.0], ["TopMetal1", 1180.08, 1500.0], ["TopMetal1", 1180.08, 1700.0],
+  ["TopMetal1", 1280.08, 100.0], ["TopMetal1", 1280.08, 300.0], ["TopMetal1", 1280.08, 500.0], ["TopMetal1", 1280.08, 700.0], ["TopMetal1", 1280.08, 900.0], ["TopMetal1", 1280.08, 1100.0], ["TopMetal1", 1280.08, 1300.0], ["TopMetal1", 1280.08, 1500.0], ["TopMetal1", 1280.08, 1700.0],
+  ["TopMetal1", 1380.08, 100.0], ["TopMetal1", 1380.08, 300.0], ["TopMetal1", 1380.08, 500.0], ["TopMetal1", 1380.08, 700.0], ["TopMetal1", 1380.08, 900.0], ["TopMetal1", 1380.08, 1100.0], ["TopMetal1", 1380.08, 1300.0], ["TopMetal1", 1380.08, 1500.0], ["TopMetal1", 1380.08, 1700.0],
+  ["TopMetal1", 1480.08, 100.0], ["TopMetal1", 1480.08, 300.0], ["TopMetal1", 1480.08, 500.0], ["TopMetal1", 1480.08, 700.0], ["TopMetal1", 1480.08, 900.0], ["TopMetal1", 1480.08, 1100.0], ["TopMetal1", 1480.08, 1300.0], ["TopMetal1", 1480.08, 1500.0], ["TopMetal1", 1480.08, 1700.0],
+  ["TopMetal1", 1580.08, 100.0], ["TopMetal1", 1580.08, 300.0], ["TopMetal1", 1580.08, 500.0], ["TopMetal1", 1580.08, 700.0], ["TopMetal1", 1580.08, 900.0], ["TopMetal1", 1580.08, 1100.0], ["TopMetal1", 1580.08, 1300.0], ["TopMetal1", 1580.08, 1500.0], ["TopMetal1", 1580.08, 1700.0],
+  ["TopMetal1", 1680.08, 100.0], ["TopMetal1", 1680.08, 300.0], ["TopMetal1", 1680.08, 500.0], ["TopMetal1", 1680.08, 700.0], ["TopMetal1", 1680.08, 900.0], ["TopMetal1", 1680.08, 1100.0], ["TopMetal1", 1680.08, 1300.0], ["TopMetal1", 1680.08, 1500.0], ["TopMetal1", 1680.08, 1700.0],
+  ["TopMetal1", 1780.08, 100.0], ["TopMetal1", 1780.08, 300.0], ["TopMetal1", 1780.08, 500.0], ["TopMetal1", 1780.08, 700.0], ["TopMetal1", 1780.08, 900.0], ["TopMetal1", 1780.08, 1100.0], ["TopMetal1", 1780.08, 1300.0], ["TopMetal1", 1780.08, 1500.0], ["TopMetal1", 1780.08, 1700.0],
+  ["TopMetal1", 1880.08, 100.0], ["TopMetal1", 1880.08, 300.0], ["TopMetal1", 1880.08, 500.0], ["TopMetal1", 1880.08, 700.0], ["TopMetal1", 1880.08, 900.0], ["TopMetal1", 1880.08, 1100.0], ["TopMetal1", 1880.08, 1300.0], ["TopMetal1", 1880.08, 1500.0], ["TopMetal1", 1880.08, 1700.0],
+  ["TopMetal1", 1980.08, 100.0], ["TopMetal1", 1980.08, 300.0], ["TopMetal1", 1980.08, 500.0], ["TopMetal1", 1980.08, 700.0], ["TopMetal1", 1980.08, 900.0], ["TopMetal1", 1980.08, 1100.0], ["TopMetal1", 1980.08, 1300.0], ["TopMetal1", 1980.08, 1500.0], ["TopMetal1", 1980.08, 1700.0],
+  ["TopMetal1", 2080.08, 100.0], ["TopMetal1", 2080.08, 300.0], ["TopMetal1", 2080.08, 500.0], ["TopMetal1", 2080.08, 700.0], ["TopMetal1", 2080.08, 900.0], ["TopMetal1", 2080.08, 1100.0], ["TopMetal1", 2080.08, 1300.0], ["TopMetal1", 2080.08, 1500.0], ["TopMetal1", 2080.08, 1700.0],
+  ["TopMetal1", 2180.08, 100.0], ["TopMetal1", 2180.08, 300.0], ["TopMetal1", 2180.08, 500.0], ["TopMetal1", 2180.08, 700.0], ["TopMetal1", 2180.08, 900.0], ["TopMetal1", 2180.08, 1100.0], ["TopMetal1", 2180.08, 1300.0], ["TopMetal1", 2180.08, 1500.0], ["TopMetal1", 2180.08, 1700.0],
+  ["TopMetal1", 2280.08, 100.0], ["TopMetal1", 2280.08, 300.0], ["TopMetal1", 2280.08, 500.0], ["TopMetal1", 2280.08, 700.0], ["TopMetal1", 2280.08, 900.0], ["TopMetal1", 2280.08, 1100.0], ["TopMetal1", 2280.08, 1300.0], ["TopMetal1", 2280.08, 1500.0], ["TopMetal1", 2280.08, 1700.0],
+  ["TopMetal1", 2380.08, 100.0], ["TopMetal1", 2380.08, 300.0], ["TopMetal1", 2380.08, 500.0], ["TopMetal1", 2380.08, 700.0], ["TopMetal1", 2380.08, 900.0], ["TopMetal1", 2380.08, 1100.0], ["TopMetal1", 2380.08, 1300.0], ["TopMetal1", 2380.08, 1500.0], ["TopMetal1", 2380.08, 1700.0],
+  ["TopMetal1", 2480.08, 100.0], ["TopMetal1", 2480.08, 300.0], ["TopMetal1", 2480.08, 500.0], ["TopMetal1", 2480.08, 700.0], ["TopMetal1", 2480.08, 900.0], ["TopMetal1", 2480.08, 1100.0], ["TopMetal1", 2480.08, 1300.0], ["TopMetal1", 2480.08, 1500.0], ["TopMetal1", 2480.08, 1700.0],
+  ["TopMetal1", 2580.08, 100.0], ["TopMetal1", 2580.08, 300.0], ["TopMetal1", 2580.08, 500.0], ["TopMetal1", 2580.08, 700.0], ["TopMetal1", 2580.08, 900.0], ["TopMetal1", 2580.08, 1100.0], ["TopMetal1", 2580.08, 1300.0], ["TopMetal1", 2580.08, 1500.0], ["TopMetal1", 2580.08, 1700.0],
+  ["TopMetal1", 2680.08, 100.0], ["TopMetal1", 2680.08, 300.0], ["TopMetal1", 2680.08, 500.0], ["TopMetal1", 2680.08, 700.0], ["TopMetal1", 2680.08, 900.0], ["TopMetal1", 2680.08, 1100.0], ["TopMetal1", 2680.08, 1300.0], ["TopMetal1", 2680.08, 1500.0], ["TopMetal1", 2680.08, 1700.0]
+]
+sources.VSS = [
+  ["TopMetal1", 30.08, 200.0], ["TopMetal1", 30.08, 400.0], ["TopMetal1", 30.08, 600.0], ["TopMetal1", 30.08, 800.0], ["TopMetal1", 30.08, 1000.0], ["TopMetal1", 30.08, 1200.0], ["TopMetal1", 30.08, 1400.0], ["TopMetal1", 30.08, 1600.0],
+  ["TopMetal1", 130.08, 200.0], ["TopMetal1", 130.08, 400.0], ["TopMetal1", 130.08, 600.0], ["TopMetal1", 130.08, 800.0], ["TopMetal1", 130.08, 1000.0], ["TopMetal1", 130.08, 1200.0], ["TopMetal1", 130.08, 1400.0], ["TopMetal1", 130.08, 1600.0],
+  ["TopMetal1", 230.08, 200.0], ["TopMetal1", 230.08, 400.0], ["TopMetal1", 230.08, 600.0], ["TopMetal1", 230.08, 800.0], ["TopMetal1", 230.08, 1000.0], ["TopMetal1", 230.08, 1200.0], ["TopMetal1", 230.08, 1400.0], ["TopMetal1", 230.08, 1600.0],
+  ["TopMetal1", 330.08, 200.0], ["TopMetal1", 330.08, 400.0], ["TopMetal1", 330.08, 600.0], ["TopMetal1", 330.08, 800.0], ["TopMetal1", 330.08, 1000.0], ["TopMetal1", 330.08, 1200.0], ["TopMetal1", 330.08, 1400.0], ["TopMetal1", 330.08, 1600.0],
+  ["TopMetal1", 430.08, 200.0], ["TopMetal1", 430.08, 400.0], ["TopMetal1", 430.08, 600.0], ["TopMetal1", 430.08, 800.0], ["TopMetal1", 430.08, 1000.0], ["TopMetal1", 430.08, 1200.0], ["TopMetal1", 430.08, 1400.0], ["TopMetal1", 430.08, 1600.0],
+  ["TopMetal1", 530.08, 200.0], ["TopMetal1", 530.08, 400.0], ["TopMetal1", 530.08, 600.0], ["TopMetal1", 530.08, 800.0], ["TopMetal1", 530.08, 1000.0], ["TopMetal1", 530.08, 1200.0], ["TopMetal1", 530.08, 1400.0], ["TopMetal1", 530.08, 1600.0],
+  ["TopMetal1", 630.08, 200.0], ["TopMetal1", 630.08, 400.0], ["TopMetal1", 630.08, 600.0], ["TopMetal1", 630.08, 800.0], ["TopMetal1", 630.08, 1000.0], ["TopMetal1", 630.08, 1200.0], ["TopMetal1", 630.08, 1400.0], ["TopMetal1", 630.08, 1600.0],
+  ["TopMetal1", 730.08, 200.0], ["TopMetal1", 730.08, 400.0], ["TopMetal1", 730.08, 600.0], ["TopMetal1", 730.08, 800.0], ["TopMetal1", 730.08, 1000.0], ["TopMetal1", 730.08, 1200.0], ["TopMetal1", 730.08, 1400.0], ["TopMetal1", 730.08, 1600.0],
+  ["TopMetal1", 830.08, 200.0], ["TopMetal1", 830.08, 400.0], ["TopMetal1", 830.08, 600.0], ["TopMetal1", 830.08, 800.0], ["TopMetal1", 830.08, 1000.0], ["TopMetal1", 830.08, 1200.0], ["TopMetal1", 830.08, 1400.0], ["TopMetal1", 830.08, 1600.0],
+  ["TopMetal1", 930.08, 200.0], ["TopMetal1", 930.08, 400.0], ["TopMetal1", 930.08, 600.0], ["TopMetal1", 930.08, 800.0], ["TopMetal1", 930.08, 1000.0], ["TopMetal1", 930.08, 1200.0], ["TopMetal1", 930.08, 1400.0], ["TopMetal1", 930.08, 1600.0],
+  ["TopMetal1", 1030.08, 200.0], ["TopMetal1", 1030.08, 400.0], ["TopMetal1", 1030.08, 600.0], ["TopMetal1", 1030.08, 800.0], ["TopMetal1", 1030.08, 1000.0], ["TopMetal1", 1030.08, 1200.0], ["TopMetal1", 1030.08, 1400.0], ["TopMetal1", 1030.08, 1600.0],
+  ["TopMetal1", 1130.08, 200.0], ["TopMetal1", 1130.08, 400.0], ["TopMetal1", 1130.08, 600.0], ["TopMetal1", 1130.08, 800.0], ["TopMetal1", 1130.08, 1000.0], ["TopMetal1", 1130.08, 1200.0], ["TopMetal1", 1130.08, 1400.0], ["TopMetal1", 1130.08, 1600.0],
+  ["TopMetal1", 1230.08, 200.0], ["TopMetal1", 1230.08, 400.0], ["TopMetal1", 1230.08, 600.0], ["TopMetal1", 1230.08, 800.0], ["TopMetal1", 1230.08, 1000.0], ["TopMetal1", 1230.08, 1200.0], ["TopMetal1", 1230.08, 1400.0], ["TopMetal1", 1230.08, 1600.0],
+  ["TopMetal1", 1330.08, 200.0], ["TopMetal1", 1330.08, 400.0], ["TopMetal1", 1330.08, 600.0], ["TopMetal1", 1330.08, 800.0], ["TopMetal1", 1330.08, 1000.0], ["TopMetal1", 1330.08, 1200.0], ["TopMetal1", 1330.08, 1400.0], ["TopMetal1", 1330.08, 1600.0],
+  ["TopMetal1", 1430.08, 200.0], ["TopMetal1", 1430.08, 400.0], ["TopMetal1", 1430.08, 600.0], ["TopMetal1", 1430.08, 800.0], ["TopMetal1", 1430.08, 1000.0], ["TopMetal1", 1430.08, 1200.0], ["TopMetal1", 1430.08, 1400.0], ["TopMetal1", 1430.08, 1600.0],
+  ["TopMetal1", 1530.08, 200.0], ["TopMetal1", 1530.08, 400.0], ["TopMetal1", 1530.08, 600.0], ["TopMetal1", 1530.08, 800.0], ["TopMetal1", 1530.08, 1000.0], ["TopMetal1", 1530.08, 1200.0], ["TopMetal1", 1530.08, 1400.0], ["TopMetal1", 1530.08, 1600.0],
+  ["TopMetal1", 1630.08, 200.0], ["TopMetal1", 1630.08, 400.0], ["TopMetal1", 1630.08, 600.0], ["TopMetal1", 1630.08, 800.0], ["TopMetal1", 1630.08, 1000.0], ["TopMetal1", 1630.08, 1200.0], ["TopMetal1", 1630.08, 1400.0], ["TopMetal1", 1630.08, 1600.0],
+  ["TopMetal1", 1730.08, 200.0], ["TopMetal1", 1730.08, 400.0], ["TopMetal1", 1730.08, 600.0], ["TopMetal1", 1730.08, 800.0], ["TopMetal1", 1730.08, 1000.0], ["TopMetal1", 1730.08, 1200.0], ["TopMetal1", 1730.08, 1400.0], ["TopMetal1", 1730.08, 1600.0],
+  ["TopMetal1", 1830.08, 200.0], ["TopMetal1", 1830.08, 400.0], ["TopMetal1", 1830.08, 600.0], ["TopMetal1", 1830.08, 800.0], ["TopMetal1", 1830.08, 1000.0], ["TopMetal1", 1830.08, 1200.0], ["TopMetal1", 1830.08, 1400.0], ["TopMetal1", 1830.08, 1600.0],
+  ["TopMetal1", 1930.08, 200.0], ["TopMetal1", 1930.08, 400.0], ["TopMetal1", 1930.08, 600.0], ["TopMetal1", 1930.08, 800.0], ["TopMetal1", 1930.08, 1000.0], ["TopMetal1", 1930.08, 1200.0], ["TopMetal1", 1930.08, 1400.0], ["TopMetal1", 1930.08, 1600.0],
+  ["TopMetal1", 2030.08, 200.0], ["TopMetal1", 2030.08, 400.0], ["TopMetal1", 2030.08, 600.0], ["TopMetal1", 2030.08, 800.0], ["TopMetal1", 2030.08, 1000.0], ["TopMetal1", 2030.08, 1200.0], ["TopMetal1", 2030.08, 1400.0], ["TopMetal1", 2030.08, 1600.0],
+  ["TopMetal1", 2130.08, 200.0], ["TopMetal1", 2130.08, 400.0], ["TopMetal1", 2130.08, 600.0], ["TopMetal1", 2130.08, 800.0], ["TopMetal1", 2130.08, 1000.0], ["TopMetal1", 2130.08, 1200.0], ["TopMetal1", 2130.08, 1400.0], ["TopMetal1", 2130.08, 1600.0],
+  ["TopMetal1", 2230.08, 200.0], ["TopMetal1", 2230.08, 400.0], ["TopMetal1", 2230.08, 600.0], ["TopMetal1", 2230.08, 800.0], ["TopMetal1", 2230.08, 1000.0], ["TopMetal1", 2230.08, 1200.0], ["TopMetal1", 2230.08, 1400.0], ["TopMetal1", 2230.08, 1600.0],
+  ["TopMetal1", 2330.08, 200.0], ["TopMetal1", 2330.08, 400.0], ["TopMetal1", 2330.08, 600.0], ["TopMetal1", 2330.08, 800.0], ["TopMetal1", 2330.08, 1000.0], ["TopMetal1", 2330.08, 1200.0], ["TopMetal1", 2330.08, 1400.0], ["TopMetal1", 2330.08, 1600.0],
+  ["TopMetal1", 2430.08, 200.0], ["TopMetal1", 2430.08, 400.0], ["TopMetal1", 2430.08, 600.0], ["TopMetal1", 2430.08, 800.0], ["TopMetal1", 2430.08, 1000.0], ["TopMetal1", 2430.08, 1200.0], ["TopMetal1", 2430.08, 1400.0], ["TopMetal1", 2430.08, 1600.0],
+  ["TopMetal1", 2530.08, 200.0], ["TopMetal1", 2530.08, 400.0], ["TopMetal1", 2530.08, 600.0], ["TopMetal1", 2530.08, 800.0], ["TopMetal1", 2530.08, 1000.0], ["TopMetal1", 2530.08, 1200.0], ["TopMetal1", 2530.08, 1400.0], ["TopMetal1", 2530.08, 1600.0],
+  ["TopMetal1", 2630.08, 200.0], ["TopMetal1", 2630.08, 400.0], ["TopMetal1", 2630.08, 600.0], ["TopMetal1", 2630.08, 800.0], ["TopMetal1", 2630.08, 1000.0], ["TopMetal1", 2630.08, 1200.0], ["TopMetal1", 2630.08, 1400.0], ["TopMetal1", 2630.08, 1600.0],
+  ["TopMetal1", 2730.08, 200.0], ["TopMetal1", 2730.08, 400.0], ["TopMetal1", 2730.08, 600.0], ["TopMetal1", 2730.08, 800.0], ["TopMetal1", 2730.08, 1000.0], ["TopMetal1", 2730.08, 1200.0], ["TopMetal1", 2730.08, 1400.0], ["TopMetal1", 2730.08, 1600.0]
+]
