@@ -64,13 +64,13 @@ set trunk_y [expr {$channel_y / double($dbu)}]
 set trunk_x [expr {$clock_x / double($dbu)}]
 
 # insert_buffer appends a number to the names that it is given, so the
-# buffer and its output net are renamed. The buffers stay movable, since
-# the SRAM pin registers are fixed nearby, and the legalizer puts them on
-# the nearest free sites.
+# buffer and its output net are renamed. A Verilog net and an instance may
+# not share a name. The buffers stay movable, since the SRAM pin registers
+# are fixed nearby, and the legalizer puts them on the nearest free sites.
 proc trunk_buffer {net name x y} {
   set inst [sta::sta_to_db_inst [insert_buffer -net $net -buffer_cell sg13g2_buf_16 \
-    -location [list $x $y] -buffer_name $name -net_name $name]]
-  $inst rename $name
+    -location [list $x $y] -buffer_name ${name}_buf -net_name $name]]
+  $inst rename ${name}_buf
   set output [[$inst findITerm X] getNet]
   $output rename $name
   return $output
