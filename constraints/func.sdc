@@ -48,7 +48,13 @@ set_input_delay  {*}$core_outside   -min 0.0 [get_ports $core_scan_in]
 set_input_delay  {*}$config_outside -max 8.0 [get_ports {scan_in[7]}]
 set_input_delay  {*}$config_outside -min 0.0 [get_ports {scan_in[7]}]
 
-# scan_out carries chain data only while scan_en is high, and its budget
-# of 10 ns is timed in the shift mode at 40 ns. Here the last flop of each
-# chain drives it with functional data that nothing outside reads.
-set_false_path -to [get_ports scan_out*]
+# scan_out follows the last flop of its chain in normal operation too, so
+# it takes the budget of the north outputs on its chain's clock.
+set core_scan_out {}
+for {set chain 0} {$chain < 7} {incr chain} {
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_output_delay {*}$core_outside   -max 5.1 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside   -min 0.0 [get_ports $core_scan_out]
+set_output_delay {*}$config_outside -max 8.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$config_outside -min 0.0 [get_ports {scan_out[7]}]
