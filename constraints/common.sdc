@@ -2,8 +2,9 @@
 # common.sdc    Clock, interface and crossing constraints of both modes
 # ============================================================================
 
-# The caller creates clk and cfg_clk, sets core_period, chain_load and the
-# case analysis first, because the port budgets need all of them in place.
+# The caller creates clk and cfg_clk, sets core_period, chain_load,
+# bypass_bound and the case analysis first, because the port budgets need
+# all of them in place.
 
 # ----------------------------------------------------------------------------
 # Clock margins
@@ -83,6 +84,17 @@ set_input_delay {*}$config_outside 0.0 [get_ports cfg_rst_n]
 # the port's ordinary budget from its clock.
 set reset_ends [concat [get_pins {u_*rst_sync.stage1*/D}] [all_registers -async_pins]]
 set_max_delay -ignore_clock_latency 4.5 -from [get_ports {rst_n cfg_rst_n}] -to $reset_ends
+
+# The remaining paths from the reset ports run through the bypass into
+# the synchronous reset terms, live only in scan shift. The caller sets
+# their bound in bypass_bound.
+set bypass_ends {}
+foreach pin [all_registers -data_pins] {
+  if {![string match u_*rst_sync.stage1* [get_full_name $pin]]} {
+    lappend bypass_ends $pin
+  }
+}
+set_max_delay -ignore_clock_latency $bypass_bound -from [get_ports {rst_n cfg_rst_n}] -to $bypass_ends
 # An asynchronous reset input has no edge to hold against.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 

@@ -6,6 +6,11 @@ set core_period   9.433
 set config_period 20.0
 set chain_load    0.010
 
+# With test_mode free the reset ports also reach the synchronous reset
+# terms of the datapath through the bypass. That happens only in scan
+# shift at 40 ns, so those paths are bounded to 20 ns, not a core period.
+set bypass_bound  20.0
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -18,22 +23,6 @@ create_clock -name cfg_clk -period $config_period [get_ports cfg_clk]
 # fix hold on both. Sign-off fixes each mode with func.sdc and shift.sdc.
 
 source constraints/common.sdc
-
-# ----------------------------------------------------------------------------
-# Reset bypass
-# ----------------------------------------------------------------------------
-
-# With test_mode free the reset ports also reach the synchronous reset terms
-# of the datapath through the bypass. That happens only in scan shift at
-# 40 ns, so those paths are bounded to 20 ns instead of a core period. The
-# synchronizers' first stages keep the bound of common.sdc.
-set bypass_ends {}
-foreach pin [all_registers -data_pins] {
-  if {![string match u_*rst_sync.stage1* [get_full_name $pin]]} {
-    lappend bypass_ends $pin
-  }
-}
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_n cfg_rst_n}] -to $bypass_ends
 
 # ----------------------------------------------------------------------------
 # Scan data

@@ -4,6 +4,7 @@
 
 set core_period   9.433
 set config_period 20.0
+set bypass_bound  $core_period
 
 # East outputs drive the abutted neighbour's west inputs directly.
 set chain_load    0.010

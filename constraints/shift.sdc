@@ -4,6 +4,7 @@
 
 set core_period   40.0
 set config_period 40.0
+set bypass_bound  $core_period
 set chain_load    0.050
 
 # ----------------------------------------------------------------------------

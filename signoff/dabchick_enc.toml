@@ -62,6 +62,31 @@ input_ns  = [0.0, 4.2]
 output_ns = [0.0, 5.1]
 
 # -----------------------------------------------------------------------------
+# Scan and reset ports in the other mode
+# -----------------------------------------------------------------------------
+
+# Once stitched, the scan ports are timed in normal operation too. scan_in
+# reaches only scan inputs there, and its 2 ns fits the falling-edge flop
+# that starts each chain on clk. scan_out follows the last flop of its
+# chain and takes the north output budget.
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 5.1]
+
+# In scan shift the reset ports drive the reset nets through the bypass,
+# launched at the clock edge.
+[[timing.port]]
+name     = ["rst_n", "cfg_rst_n"]
+modes    = ["shift"]
+input_ns = [0.0, 0.0]
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 
