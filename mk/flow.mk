@@ -154,12 +154,14 @@ flow-report: $(FLOW_STAMPS)/place
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
 # Insertion delay, skew and port-register window at the slow corner on
-# the routed database. The limits may be set on the command line.
+# the routed database. The limits may be set on the command line. The
+# check reads whatever final database is there, so that a changed input
+# never starts a whole flow run under it, and it fails if there is none.
 CLOCK_INSERTION_MAX ?= 2.7
 CLOCK_SKEW_MAX      ?= 0.6
 CLOCK_PORT_WINDOW   ?= 0.4
 
-clock-check: $(FLOW_STAMPS)/final
+clock-check:
 	FLOW_DATABASE=$(FLOW_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
 	CLOCK_PORT_WINDOW=$(CLOCK_PORT_WINDOW) \
