@@ -21,4 +21,10 @@ r001   c561eee   detail place    -2.84     -206.75   n/a       n/a       n/a    
 r002   2300292   bench (Yosys)   n/a       n/a       n/a       n/a       n/a    n/a          ``r002_synthesis_mismatch.rst``
 r003   a381a09   detail place    -2.07     -72.96    n/a       n/a       n/a    1.175        ``r003_outline_and_buffers.rst``
 r004   be2b037   detail place    +0.062    -42.19    n/a       n/a       n/a    1.180        ``r004_placement_met.rst``
+base   be2b037   GDS             met       0         -0.020    0         0      1.26         ``r005_first_complete_pass.rst``
+next   bda3558   GDS             -0.041    n/a       +0.013    0         0      1.258        ``r005_first_complete_pass.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
+
+The RTL freeze and the outline derived from ``next`` are recorded in
+``r006_rtl_freeze.rst``. Run ``r002`` was a bench run on the
+synthesized RTL and has no layout figures.
