@@ -30,11 +30,13 @@ R2     Quantizer 7: +67 and +195 leave the same     high      Quantizers 0 to 6,
 R3     Chain stages reset by ``rst_n``: a reset of  high      Chain stages without reset, tap and         ``core_reset``
        instance 1 drops instance 0's words and                insertion held off by a synchronous reset
        instance 3's pixels
-R4     Slice channels of 170 um cannot hold their   high      Two SRAM strips on the long edges with one  floorplan run, global
-       slices at a placement density of 0.65                  logic band of about 920 um                  route congestion,
+R4     Slice channels of 170 um cannot hold their   high      Two SRAM strips on the long edges with one  runs r003 to r005
+       slices at a placement density of 0.65                  logic band between them                     (global route without
+                                                                                                          overflow),
                                                                                                           ``check-floorplan``
-R5     Rising-edge SRAM input registers miss the    high      Falling-edge registers on every SRAM        timing at slow and
-       macros' hold by up to 0.74 ns at slow                  address, data and enable pin                fast in both modes
+R5     Rising-edge SRAM input registers miss the    high      Falling-edge registers on every SRAM        sign-off timing of
+       macros' hold by up to 0.74 ns at slow                  address, data and enable pin                run r005, both modes,
+                                                                                                          slow and fast
 R6     A full flag from the far-east FIFO reaches   medium    Credits in the word merge, counted against  ``contention``
        the west coders about eight cycles late,               free entries less words in flight
        and about 20 words overrun it
@@ -61,9 +63,9 @@ S3     A configuration reset during a copy clears   high      Copy from a holdin
 S4     Two prefetch registers give two words in     medium    Prefetch queue of at least four entries     ``workload`` (case
        three cycles, 16 code bits per cycle, so a             sized for the whole read latency            ``rate24``)
        tile at 24 bits per cycle misses 12,288
-S5     244 north pins above the centre macro need   medium    North pins spread over all three north      floorplan run,
-       about 800 um of TopMetal1 tracks, more                 macros, supply and clock tracks reserved    ``check-floorplan``,
-       than its 784 um hold                                   first                                       routing
+S5     244 north pins above the centre macro need   medium    North pins spread over all three north      ``check-floorplan``,
+       about 800 um of TopMetal1 tracks, more                 macros, supply and clock tracks reserved    routing of run r005
+       than its 784 um hold                                   first                                       (0 violations)
 =====  ===========================================  ========  ==========================================  ======================
 
 2. Points that hold
