@@ -134,6 +134,90 @@ foreach entry $::clock_tree_macro_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Clock buffer fanout
+# ----------------------------------------------------------------------------
+
+# Below a clock gate, the H-tree of a lane spans about 270 x 210 um, so no
+# level reaches the buffer distance and the first buffer drives all 16 or
+# 32 leaf buffers. Such a net is split by halves along its longer side until
+# each part has 8 loads at most, and each part gets a buffer at its centre.
+proc load_centre {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set n [llength $pins]
+  return [list [expr {$x / $n}] [expr {$y / $n}]]
+}
+
+proc split_loads {pins} {
+  if {[llength $pins] <= 8} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [load_centre [list $pin]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach pin $pins x $xs y $ys {
+    lappend keyed [list [expr {$wide ? $x : $y}] $pin]
+  }
+  set sorted {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr {([llength $sorted] + 1) / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] \
+    [split_loads [lrange $sorted $half end]]]
+}
+
+set split_nets {}
+foreach net [$block getNets] {
+  set driver [leaf_driver $net]
+  if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]
+      || [llength [leaf_loads $net]] <= 8} {
+    continue
+  }
+  lappend split_nets [$net getName]
+}
+set split_count 0
+foreach name $split_nets {
+  set net  [get_nets $name]
+  set pins [get_pins -of_objects $net -filter "direction == input"]
+  set part 0
+  foreach group [split_loads $pins] {
+    lassign [load_centre $group] x y
+    insert_buffer -load_pins $group -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name clkbuf_split_${split_count}_ -net_name clknet_split_${split_count}_
+    incr part
+    incr split_count
+  }
+  puts "Clock: $name split into $part parts"
+}
+puts "Clock: $split_count buffers below [llength $split_nets] nets over the fanout limit"
+
+# ----------------------------------------------------------------------------
+# Long wires
+# ----------------------------------------------------------------------------
+
+# The test result registers drive 1.55 mm to the merge register under the
+# north pins. The placement estimate of 0.173 fF/um puts such a net just
+# under the 300 fF limit, and global routing's 0.086 fF/um on Metal5 far
+# below it, but the routed bus reads up to 0.28 fF/um at the slow corner.
+# Nets beyond 800 um are therefore cut by buffers before timing repair.
+estimate_parasitics -placement
+repair_design -max_wire_length 800 -verbose
+
+# ----------------------------------------------------------------------------
 # Port budgets on the built tree
 # ----------------------------------------------------------------------------
 
@@ -146,6 +230,9 @@ source $::env(PROJECT_SDC_FILE)
 # Setup and hold at both corners
 # ----------------------------------------------------------------------------
 
+# The flow's own final timing met the packer paths that sign-off's slow
+# extraction misses by 0.041 ns, so setup is repaired to a margin of 0.1 ns.
+set ::env(SETUP_SLACK_MARGIN) 0.1
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
