@@ -188,6 +188,9 @@ foreach net [$block getNets] {
   }
   lappend split_nets [$net getName]
 }
+# insert_buffer stops on the parasitics that the pin moves above left
+# stale (EST-0104), so they are estimated again first.
+estimate_parasitics -placement
 set split_count 0
 foreach name $split_nets {
   set net  [get_nets $name]
