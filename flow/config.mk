@@ -85,15 +85,15 @@ export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Standard cells take 1.175 mm2 after scan replacement and repair_design
-# at placement, and the seven macros 1.338 mm2, so 53% utilization needs a
-# core of (1.175 + 1.338) / 0.53 = 4.742 mm2. A die of 460 rows of 3.78 um
-# and 5,796 sites of 0.48 um (2782.08 x 1738.80 um, aspect 1.6000) keeps
-# the margins of 21 sites and 2 rows, which leaves a core of 2761.92 x
-# 1723.68 um, 4.761 mm2 or 52.8%. Three 784.48 um macros then stand side
-# by side with 204.24 um between them.
-export DIE_AREA  = 0 0 2782.08 1738.80
-export CORE_AREA = 10.08 7.56 2772.00 1731.24
+# Outline frozen with the RTL. The routed standard cells take 1.258 mm2
+# and the seven macros 1.338 mm2, so 53% utilization needs a core of
+# (1.258 + 1.338) / 0.53 = 4.90 mm2. 463 rows of 3.78 um and 5,842 sites
+# of 0.48 um give a core of 2804.16 x 1750.14 um (4.908 mm2, 52.9%), and
+# margins of 21 sites and 2 rows a die of 2824.32 x 1765.26 um, aspect
+# 1.59995. Three 784.48 um macros then stand side by side with 225.36 um
+# between them.
+export DIE_AREA  = 0 0 2824.32 1765.26
+export CORE_AREA = 10.08 7.56 2814.24 1757.70
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
