@@ -23,6 +23,7 @@ r003   a381a09   detail place    -2.07     -72.96    n/a       n/a       n/a    
 r004   be2b037   detail place    +0.062    -42.19    n/a       n/a       n/a    1.180        ``r004_placement_met.rst``
 base   be2b037   GDS             met       0         -0.020    0         0      1.26         ``r005_first_complete_pass.rst``
 next   bda3558   GDS             -0.041    n/a       +0.013    0         0      1.258        ``r005_first_complete_pass.rst``
+fix    1797ed0   GDS             +0.158    0         +0.011    0         0      n/a          ``r007_electrical_repair.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
 
 The RTL freeze and the outline derived from ``next`` are recorded in
