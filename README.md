@@ -18,30 +18,37 @@ registers in red, macros dark (run r004, detailed placement).
 ## Targets and results
 
 The figures below come from the runs named in the last column, recorded
-in `runs/`. Commit `be2b037` is the RTL of every flow run listed; the
-flow scripts of run `next` are those of commit `bda3558`.
+in `runs/`. Every flow run listed uses the RTL of commit `be2b037`. Run
+`next` used the flow scripts of `bda3558` and had the whole sign-off run
+but DRC; run `fix` (scripts of `1797ed0`) was rebuilt from the clock tree
+on the same placement and had the timing, electrical, routing and antenna
+checks run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at slow (func) | 9.433 ns, WNS >= 0 | -0.041 ns on 7 endpoints | `next`, sign-off timing |
-| Hold at fast | >= 0 | +0.013 ns | `next`, sign-off timing |
-| Configuration clock | 20 ns | met | `next`, sign-off timing |
-| First pass of a tile | <= 12,288 cycles | 10,425 cycles | bench `workload`, `be2b037` |
+| Core clock, setup at slow (func) | 9.433 ns, WNS >= 0 | +0.158 ns | `fix`, sign-off `slack` |
+| Hold at fast, both modes | >= 0 | +0.011 ns | `fix`, sign-off `slack` |
+| Configuration clock | 20 ns | met | `fix`, sign-off `slack` |
+| First pass of a tile | <= 12,288 cycles | 10,425 cycles | bench `workload`, run `next` |
 | Cells after synthesis (estimate) | about 32,000 (ceiling 64,000) | 44,630 | r004 |
-| Utilization | 53% | 54.5% routed | `next` |
-| Aspect ratio | 1.6 | 1.6000 (2782.08 x 1738.80 um) | `next` |
-| Clock insertion, slow | <= 2.7 ns | 2.267 ns | `next`, `make clock-check` |
-| Clock skew, slow | <= 0.6 ns | 0.447 ns | `next`, `make clock-check` |
-| Port-register window | <= 0.4 ns | 0.271 ns (clk), 0.164 ns (cfg_clk) | `next`, `make clock-check` |
-| Static IR drop per rail | <= 2% | VDD 0.08%, VSS about 0.1% | `base`, sign-off `ir` |
-| Power, workload | | 60.7 mW | `base`, sign-off `power` |
-| Routing DRC (router) | 0 | 0 | `next` |
-| LVS | clean | clean | `base`, sign-off `lvs` |
-| Bench, mutants, coverage | pass | pass; lines 100%, branches 99.6% | sign-off `bench,mutants,coverage` |
+| Utilization | 53% | 54.5% routed; frozen outline gives 52.9% | `next`, r006 |
+| Aspect ratio | 1.6 | 1.6000 (2782.08 x 1738.80 um); frozen 2824.32 x 1765.26 um | `next`, r006 |
+| Clock insertion, slow | <= 2.7 ns | 2.159 ns | `fix`, `make clock-check` |
+| Clock skew, slow | <= 0.6 ns | 0.463 ns | `fix`, `make clock-check` |
+| Port-register window | <= 0.4 ns | 0.307 ns (clk), 0.164 ns (cfg_clk, `next`) | `fix`, `make clock-check` |
+| Static IR drop per rail | <= 2% | VDD 0.08%, VSS 0.09% | `next`, sign-off `ir` |
+| Power, workload | | 60.7 mW | `next`, sign-off `ir` |
+| Slew, capacitance, fanout | Liberty limits | 10 port buffers over capacitance, 7 pins over slew, 7 scan ports unbuffered | `fix`, sign-off `electrical` |
+| DRC, kit deck | 0 | not judged (run ended before the extra rule sets finished) | `next` |
+| Routing DRC, antennas | 0 | 0, 0 | `fix` |
+| LVS, equivalence, RTL match | pass | pass | `next` |
+| Gate-level bench, crossings, structure | pass | pass | `next` |
+| Bench, mutants, coverage | pass | pass; 2 mutant survivors, 2 branch arms uncovered (the `test_mode` reset bypass) | `next` |
 | Liberty within 3% of extracted timing | 3% | not built yet | |
 
 The design is not signed off. `signoff/pending` lists every open item
-with its figure.
+with its figure. There is one level, so flat timing equals the level's
+timing.
 
 ## Status
 
@@ -56,15 +63,16 @@ RTL freeze is declared at commit `be2b037`. The routed standard cells
 take 1.258 mm2 and the macros 1.338 mm2, so 53% utilization and a width of
 1.6 times the height give a core of 4.90 mm2, that is a die of
 2824.32 x 1765.26 um (463 rows, core 2804.16 um wide, which keeps the two
-SRAM strips). The flow runs listed above still use the die of
-2782.08 x 1738.80 um derived from the placed area.
+SRAM strips). The flow now uses this outline; the runs listed above used
+the die of 2782.08 x 1738.80 um derived from the placed area.
 
-Open: electrical limits (fanout of the first buffer below each clock
-gate, capacitance and slew on the SRAM test return wires), a 41 ps setup
-miss, the full sign-off run on the routed database, the hand-off views
-(LEF, Liberty at three corners, SPEF, SDC), and one complete `make
-signoff` from a clean checkout. There is one level, so flat timing equals
-the level's timing.
+Open: the electrical limits on four output-port buffers and the
+unbuffered scan inputs, a DRC verdict from the kit's deck, a sign-off run
+that finishes and records `runs/signoff.csv`, a run on the frozen outline,
+the hand-off views (LEF, Liberty at three corners, SPEF, SDC), and one
+complete `make signoff` from a clean checkout, which has not been run yet.
+The own checks pass on run `next`: scan shift through all eight chains,
+the four-state check, the clock check and the floorplan check.
 
 ## Use
 
