@@ -640,31 +640,29 @@ Total                                                         1.338
 ================================  ====  ==================  ===========
 
 The plan assumed about 0.60 mm2 of standard cells, which gave a die of
-2419.2 x 1512.0 um. The first full-size synthesis needs more, so the
-outline is derived from the placed area instead. After scan replacement
-and ``repair_design`` the standard cells take 1.175 mm2, so the core is
-(1.175 + 1.338) / 0.53 = 4.74 mm2. The table gives the resulting
-outline.
+2419.2 x 1512.0 um. The full-size design needs more, so the outline was
+derived from the placed area and then, at RTL freeze, from the routed
+area. The routed standard cells take 1.258 mm2, so the core is
+(1.258 + 1.338) / 0.53 = 4.90 mm2. The table gives the frozen outline.
 
 =========================  ======================  =====================
 Item                       Value                   Rule
 =========================  ======================  =====================
-Die                        2782.08 x 1738.80 um    width 1.6 x height
-Core                       2761.92 x 1723.68 um    460 rows of 3.78 um
+Die                        2824.32 x 1765.26 um    width 1.6 x height
+Core                       2804.16 x 1750.14 um    463 rows of 3.78 um
 Core margin                10.08 um x, 7.56 um y   site and row grid
-Utilization after placing  52.8%                   53%
-Gap between strip macros   204.24 um               macros flush with edges
+Utilization                52.9%                   53%
+Gap between strip macros   225.36 um               macros flush with edges
 =========================  ======================  =====================
 
 Three macros side by side need a core at least 2,375 um wide (3 x 784.48
-um plus two gaps), which the outline keeps with a wide margin. The
-outline is derived again from the routed cell area at RTL freeze.
+um plus two gaps), which the outline keeps with a wide margin.
 
 12.2 Regions
 ------------
 
 The SRAMs form two strips along the long edges, with one logic band of
-about 1,196 um between them. Each slice's two memories face the band from
+about 1,220 um between them. Each slice's two memories face the band from
 above and below its own x range, so its traffic stays vertical and
 local. The regions are listed from north to south.
 
