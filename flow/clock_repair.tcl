@@ -221,6 +221,32 @@ estimate_parasitics -placement
 repair_design -max_wire_length 800 -verbose
 
 # ----------------------------------------------------------------------------
+# Output port drivers
+# ----------------------------------------------------------------------------
+
+# The port buffers sit below the north SRAMs, and their nets cross them
+# beside the other bits of the same bus. Routed, such a net read up to
+# 418 fF at the slow corner against the 300 fF that sg13g2_buf_1 may
+# drive, while the placement estimate kept it under. Every output port
+# is therefore driven by sg13g2_buf_4 (1.2 pF in Liberty) at least.
+set port_master [[ord::get_db] findMaster sg13g2_buf_4]
+set port_upsized 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]
+        && [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      $inst swapMaster $port_master
+      incr port_upsized
+    }
+  }
+}
+puts "Ports: $port_upsized output port buffers sized up to sg13g2_buf_4"
+
+# ----------------------------------------------------------------------------
 # Port budgets on the built tree
 # ----------------------------------------------------------------------------
 

@@ -645,13 +645,46 @@ foreach inst $flops {
 # Chains
 # ----------------------------------------------------------------------------
 
+# The RTL reads no scan_in port, so the flow's port buffering, which runs
+# before this script, left them bare. Each gets its own buffer at the
+# port's edge of the core, as every other port has.
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+if {$port_buffer_master eq "NULL"} {
+  utl::error FLW 934 "Buffer sg13g2_buf_2 is missing from the libraries."
+}
+set core [$block getCoreArea]
+
+proc scan::port_buffer {block master bterm name core} {
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $port_net
+  }
+  set loads [scan::inputs $port_net]
+  if {[llength $loads]} {
+    utl::error FLW 935 "Port [$bterm getName] already has [llength $loads] loads."
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set net  [odb::dbNet_create $block "${name}_net"]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $port_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  lassign [$bterm getFirstPinLocation] placed x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
 dict for {chain chain_info} $chains {
   set in_bterm [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$in_bterm getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $in_bterm connect $previous
-  }
+  set previous [scan::port_buffer $block $port_buffer_master $in_bterm \
+                  "scan_in_buffer_$chain" $core]
 
   set index 0
   foreach inst [dict get $chain_info members] {

@@ -5,6 +5,8 @@
 SIGNOFF_OUT     ?= $(BUILD)/signoff/full
 SIGNOFF_CORES   ?= 8
 SIGNOFF_NETLIST  = $(FLOW_RESULTS)/6_final.v
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS    ?=
 
 .PHONY: signoff own-checks
 
@@ -25,6 +27,6 @@ own-checks: final
 # result and the own checks follow, whatever its verdict.
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
