@@ -27,7 +27,7 @@ FLOW_CTS_IN    := flow/clock_tree.tcl flow/clock_repair.tcl
 FLOW_ROUTE_IN  := flow/global_route.tcl
 
 .PHONY: synth floorplan place cts route final flow-ci flow-report early check-floorplan \
-        clock-check flow-image flow-force
+        clock-check flow-image routed-image flow-force
 
 # ----------------------------------------------------------------------------
 # Input sums
@@ -177,3 +177,8 @@ flow-image: $(FLOW_STAMPS)/place
 	  openroad -no_init -no_splash -exit flow/picture_boxes.tcl
 	FLOW_BOXES=$(FLOW_WORK)/placed.boxes FLOW_IMAGE=$(FLOW_WORK)/placed.png \
 	  klayout -b -r flow/save_image.py
+
+# Routed picture from the final GDS, without a flow run under it
+routed-image:
+	FLOW_GDS=$(FLOW_RESULTS)/6_final.gds FLOW_IMAGE=$(FLOW_WORK)/routed.png \
+	  klayout -b -r flow/save_routed_image.py
