@@ -309,14 +309,17 @@ module dabchick_enc_tb;
     logic [9:0]  addr;
     logic [63:0] wdata;
     logic        taken;
+    logic        keep;
   } access_t;
 
   access_t     access_queue [$];
   bit          mbist_level;
   bit          read_pending [READ_SLOTS];
+  bit          read_keep [READ_SLOTS];
   logic [63:0] read_expected [READ_SLOTS];
   logic [12:0] read_place [READ_SLOTS];
   logic [63:0] memory_model [7][1024];
+  logic [63:0] kept_words [7][1024];
 
   // Flag checks by edge window
   longint      error_free_from;
@@ -423,6 +426,7 @@ module dabchick_enc_tb;
       if (access.ren) begin
         slot = int'((cycle + 1 + READ_LATENCY) % READ_SLOTS);
         read_pending[slot] = 1'b1;
+        read_keep[slot] = access.keep;
         read_place[slot] = {access.sel, access.addr};
         read_expected[slot] = access.sel == 3'd7 ? 64'd0 : memory_model[access.sel][index];
       end
@@ -575,6 +579,8 @@ module dabchick_enc_tb;
         if (mbist_rvalid !== 1'b1)
           fail($sformatf("mbist: no rvalid %0d edges after a read of sel %0d address %0d",
                          READ_LATENCY, read_place[slot][12:10], read_place[slot][9:0]));
+        else if (read_keep[slot])
+          kept_words[read_place[slot][12:10]][read_place[slot][9:0]] = mbist_rdata;
         else if (mbist_rdata !== read_expected[slot])
           fail($sformatf("mbist: read of sel %0d address %0d gave %016h, expected %016h",
                          read_place[slot][12:10], read_place[slot][9:0], mbist_rdata, read_expected[slot]));
@@ -1584,6 +1590,165 @@ module dabchick_enc_tb;
   endtask
 
   // ==========================================================================
+  // Residual buffers
+  // ==========================================================================
+
+  // No byte of the fill is a residual byte of a quantizer of 0
+  localparam logic [63:0] RESIDUAL_FILL   = 64'h5A5A_5A5A_5A5A_5A5A;
+  localparam int          RESIDUAL_WORDS  = 512;
+
+  // RLGR1 constants
+  localparam int          UP_GR           = 4;
+  localparam int          DN_GR           = 6;
+  localparam int          UQ_GR           = 3;
+  localparam int          DQ_GR           = 3;
+  localparam int          KPMAX           = 80;
+
+  logic [63:0] residual_model [3][RESIDUAL_WORDS];
+  int          decode_slot;
+  int          decode_stream;
+  int          decode_position;
+  int          decode_kp;
+  int          decode_krp;
+
+  // Next bits of the stream under decode
+  function automatic int decode_bits(int count);
+    int          value;
+    int          word;
+    logic [31:0] code;
+    value = 0;
+    for (int i = 0; i < count; i++) begin
+      word = decode_position / 24;
+      code = '0;
+      if (word < slot_count[decode_slot][decode_stream])
+        code = slot_words[decode_slot][slot_first[decode_slot][decode_stream] + word];
+      value = 2 * value + int'(code[23 - decode_position % 24]);
+      decode_position++;
+    end
+    return value;
+  endfunction
+
+  function automatic int clamp_parameter(int value);
+    return value < 0 ? 0 : (value > KPMAX ? KPMAX : value);
+  endfunction
+
+  function automatic int decode_gr();
+    int ones;
+    int kr;
+    int low;
+    kr = decode_krp >> 3;
+    ones = 0;
+    while (ones <= 2 * PIXELS && decode_bits(1) == 1)
+      ones++;
+    low = decode_bits(kr);
+    if (ones == 0)
+      decode_krp = clamp_parameter(decode_krp - 2);
+    else if (ones > 1)
+      decode_krp = clamp_parameter(decode_krp + ones);
+    return (ones << kr) | low;
+  endfunction
+
+  // With every quantizer at 0 the first-pass values are the coefficients, so
+  // decoding the expected streams gives the residual bytes
+  task automatic residual_expect(input int slot);
+    int values [PIXELS];
+    int count;
+    int used;
+    int k;
+    int run;
+    int magnitude;
+    int code;
+    bit negative;
+
+    for (int comp = 0; comp < 3; comp++) begin
+      if (slot_quant[slot][comp] != 32'd0) begin
+        fail($sformatf("case %s: residual model needs quantizers of 0", slot_name[slot]));
+        return;
+      end
+      decode_slot = slot;
+      decode_stream = comp;
+      decode_position = 0;
+      decode_kp = 8;
+      decode_krp = 8;
+      count = 0;
+
+      while (count < PIXELS) begin
+        k = decode_kp >> 3;
+        if (k > 0) begin
+          if (decode_bits(1) == 0) begin
+            for (int i = 0; i < (1 << k) && count < PIXELS; i++)
+              values[count++] = 0;
+            decode_kp = clamp_parameter(decode_kp + UP_GR);
+          end else begin
+            run = decode_bits(k);
+            for (int i = 0; i < run && count < PIXELS; i++)
+              values[count++] = 0;
+            if (count < PIXELS) begin
+              negative = decode_bits(1) == 1;
+              magnitude = decode_gr() + 1;
+              values[count++] = negative ? -magnitude : magnitude;
+              decode_kp = clamp_parameter(decode_kp - DN_GR);
+            end
+          end
+        end else begin
+          code = decode_gr();
+          values[count++] = code % 2 == 1 ? -((code + 1) / 2) : code / 2;
+          decode_kp = clamp_parameter(code == 0 ? decode_kp + UQ_GR : decode_kp - DQ_GR);
+        end
+      end
+
+      // A stream without code bits still has one word
+      used = (decode_position + 23) / 24;
+      if (used == 0)
+        used = 1;
+      if (used != slot_count[slot][comp])
+        fail($sformatf("case %s: comp %0d decodes from %0d bits, its stream has %0d words",
+                       slot_name[slot], comp, decode_position, slot_count[slot][comp]));
+
+      for (int word = 0; word < RESIDUAL_WORDS; word++)
+        for (int b = 0; b < 8; b++)
+          residual_model[comp][word][8 * b +: 8] = values[8 * word + b] > 0 ? 8'h80 :
+                                                   (values[8 * word + b] < 0 ? 8'hC0 : 8'h00);
+    end
+  endtask
+
+  task automatic residual_access(input bit write, input int low, input int high);
+    mbist_level = 1'b1;
+    busy_from = cycle + 4;
+    busy_until = NEVER;
+    for (int comp = 0; comp < 3; comp++)
+      for (int word = low; word < high; word++) begin
+        access_queue.push_back(test_access(1'b1, write, 3'(3 + comp), 10'(word), RESIDUAL_FILL, 1'b1));
+        access_queue[access_queue.size() - 1].keep = !write;
+      end
+    wait_accesses();
+    mbist_level = 1'b0;
+    busy_until = cycle;
+  endtask
+
+  // Each word of low to high - 1 holds the fill or its residual word, and the
+  // written ones come first
+  task automatic residual_boundary(input int low, input int high, input string what, output int boundary [3]);
+    logic [63:0] word;
+    for (int comp = 0; comp < 3; comp++) begin
+      boundary[comp] = high;
+      for (int index = low; index < high; index++) begin
+        word = kept_words[3 + comp][index];
+        if (word === RESIDUAL_FILL) begin
+          if (boundary[comp] == high)
+            boundary[comp] = index;
+        end else if (word !== residual_model[comp][index]) begin
+          fail($sformatf("%s: residual word %0d of comp %0d reads %016h, expected %016h or the fill",
+                         what, index, comp, word, residual_model[comp][index]));
+        end else if (boundary[comp] < high) begin
+          fail($sformatf("%s: residual word %0d of comp %0d written, word %0d before it not",
+                         what, index, comp, boundary[comp]));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Run: mbist
   // ==========================================================================
 
@@ -1597,6 +1762,7 @@ module dabchick_enc_tb;
     access.addr = addr;
     access.wdata = data;
     access.taken = taken;
+    access.keep = 1'b0;
     return access;
   endfunction
 
@@ -1611,9 +1777,11 @@ module dabchick_enc_tb;
     longint      event_edge;
     longint      release_edge;
     int          top;
+    int          boundary [3];
 
     bench_id = 2'd1;
     load_case(0, "smooth_q0");
+    residual_expect(0);
     power_up();
     program_instance(0, bench_id);
     wait_ready("smooth_q0 settings");
@@ -1712,6 +1880,13 @@ module dabchick_enc_tb;
     wait_done("smooth_q0 with test accesses dropped", 60000);
     clear_error("E6");
     wait_free("after the tile", 200);
+
+    // Residual bytes of the whole tile
+    residual_access(1'b0, 0, RESIDUAL_WORDS);
+    residual_boundary(0, RESIDUAL_WORDS, "after the tile", boundary);
+    for (int comp = 0; comp < 3; comp++)
+      if (boundary[comp] != RESIDUAL_WORDS)
+        fail($sformatf("after the tile: residual words of comp %0d end at word %0d", comp, boundary[comp]));
   endtask
 
   // ==========================================================================
