@@ -1593,9 +1593,16 @@ module dabchick_enc_tb;
   // Residual buffers
   // ==========================================================================
 
-  // No byte of the fill is a residual byte of a quantizer of 0
+  // First-pass coding of a tile sent back to back runs from about edge 6,200
+  // to 10,400 after its start pixel, so a reset at edge 7,000 cuts it. No
+  // byte of the fill is a residual byte of a quantizer of 0.
   localparam logic [63:0] RESIDUAL_FILL   = 64'h5A5A_5A5A_5A5A_5A5A;
   localparam int          RESIDUAL_WORDS  = 512;
+  localparam int          RESIDUAL_DELAY  = 7000;
+  localparam int          RESIDUAL_MARGIN = 4;
+  localparam int          RESIDUAL_WINDOW = 32;
+  localparam int          RESIDUAL_STEP   = 8;
+  localparam int          RESIDUAL_REACH  = 6;
 
   // RLGR1 constants
   localparam int          UP_GR           = 4;
@@ -1748,6 +1755,157 @@ module dabchick_enc_tb;
     end
   endtask
 
+  // With test_mode at 1 the reset port drives the reset nets directly, so the
+  // reset can fall a quarter period before or after a chosen edge
+  task automatic direct_reset(input longint target, input bit late);
+    longint first;
+    if (cycle + 1 >= target)
+      fail($sformatf("direct reset planned for edge %0d at edge %0d", target, cycle));
+    test_mode = 1'b1;
+    while (cycle + 1 < target)
+      clk_wait(1);
+    #(clk_period * (late ? 1.25 : 0.75) - 1.0);
+    rst_n = 1'b0;
+    first = late ? target + 1 : target;
+    abandon_edge = first;
+    insert_blocked_from = first;
+    insert_blocked_until = NEVER;
+    busy_from = first;
+    busy_until = NEVER;
+    error_free_from = first;
+    error_free_until = NEVER;
+    parity_next = 1'b0;
+    clk_wait(6);
+    rst_n = 1'b1;
+    insert_blocked_until = cycle + 1;
+    busy_until = cycle + 3;
+
+    // Synchronizer stages back at 1 before test_mode falls
+    cfg_wait(3);
+    clk_wait(4);
+    test_mode = 1'b0;
+  endtask
+
+  task automatic residual_trial(input longint delay, input bit late, input int low, input int high,
+                                output int boundary [3]);
+    string what;
+    residual_access(1'b1, low, high);
+    wait_free("before a residual trial", 200);
+    send_tile(0, bench_id, 100, 1'b1);
+    wait_sent();
+    direct_reset(send_start_edge + delay, late);
+    wait_free("after a direct reset", 400);
+    residual_access(1'b0, low, high);
+    what = $sformatf("reset %s edge %0d of the tile", late ? "after" : "before", delay);
+    residual_boundary(low, high, what, boundary);
+    for (int comp = 0; comp < 3; comp++)
+      if (boundary[comp] == low || boundary[comp] == high)
+        fail($sformatf("%s: comp %0d written up to word %0d, outside words %0d to %0d",
+                       what, comp, boundary[comp], low, high - 1));
+  endtask
+
+  // Trials by their edge, so that one comp's search reuses another's
+  longint trial_edge [$];
+  int     trial_words [$];
+
+  task automatic residual_count(input longint reset_edge, input int low, input int high, input int comp,
+                                output int words);
+    int boundary [3];
+    foreach (trial_edge[i])
+      if (trial_edge[i] == reset_edge) begin
+        words = trial_words[3 * i + comp];
+        return;
+      end
+    residual_trial(reset_edge, 1'b0, low, high, boundary);
+    trial_edge.push_back(reset_edge);
+    for (int other = 0; other < 3; other++)
+      trial_words.push_back(boundary[other]);
+    words = boundary[comp];
+  endtask
+
+  // A reset just after an edge clears the write requests that edge loaded
+  // before the falling-edge pin registers sample them, so the buffers end as
+  // with a reset just before that edge. The sweep finds an edge that loads a
+  // write in each comp and puts the reset on both sides of it.
+  task automatic residual_sweep();
+    int     low;
+    int     high;
+    int     first [3];
+    int     lower;
+    int     upper;
+    int     middle;
+    int     later [3];
+    int     earlier;
+    longint below;
+    longint above;
+    longint halfway;
+    longint loading [3];
+
+    trial_edge.delete();
+    trial_words.delete();
+    residual_trial(RESIDUAL_DELAY, 1'b0, 0, RESIDUAL_WORDS, first);
+    trial_edge.push_back(RESIDUAL_DELAY);
+    for (int comp = 0; comp < 3; comp++)
+      trial_words.push_back(first[comp]);
+    low = first[0];
+    for (int comp = 1; comp < 3; comp++)
+      if (first[comp] < low)
+        low = first[comp];
+    low = low > RESIDUAL_MARGIN ? low - RESIDUAL_MARGIN : 0;
+    high = low + RESIDUAL_WINDOW < RESIDUAL_WORDS ? low + RESIDUAL_WINDOW : RESIDUAL_WORDS;
+
+    for (int comp = 0; comp < 3; comp++) begin
+      loading[comp] = -1;
+
+      // Edges below and above one write
+      below = RESIDUAL_DELAY;
+      lower = first[comp];
+      above = below;
+      upper = lower;
+      for (int reach = 0; reach < RESIDUAL_REACH && upper == lower; reach++) begin
+        below = above;
+        above = below + RESIDUAL_STEP;
+        residual_count(above, low, high, comp, upper);
+      end
+      if (upper == lower) begin
+        fail($sformatf("comp %0d: no residual write between edges %0d and %0d of the tile",
+                       comp, RESIDUAL_DELAY, above));
+        continue;
+      end
+
+      while (above - below > 1) begin
+        halfway = (below + above) / 2;
+        residual_count(halfway, low, high, comp, middle);
+        if (middle < lower || middle > upper)
+          fail($sformatf("comp %0d: %0d residual words with the reset before edge %0d, %0d and %0d around it",
+                         comp, middle, halfway, lower, upper));
+        if (middle > lower) begin
+          above = halfway;
+          upper = middle;
+        end else begin
+          below = halfway;
+          lower = middle;
+        end
+      end
+      loading[comp] = below;
+    end
+
+    // Both sides of each loading edge
+    for (int comp = 0; comp < 3; comp++) begin
+      if (loading[comp] < 0 || (comp > 0 && loading[comp] == loading[0]) || (comp > 1 && loading[comp] == loading[1]))
+        continue;
+      residual_trial(loading[comp], 1'b1, low, high, later);
+      for (int other = 0; other < 3; other++) begin
+        residual_count(loading[comp], low, high, other, earlier);
+        if (later[other] != earlier)
+          fail($sformatf("comp %0d: reset after edge %0d of the tile leaves %0d residual words, one before it %0d",
+                         other, loading[comp], later[other], earlier));
+      end
+      $display("residual write of comp %0d loaded at edge %0d of the tile: %0d %0d %0d words with the reset after it",
+               comp, loading[comp], later[0], later[1], later[2]);
+    end
+  endtask
+
   // ==========================================================================
   // Run: mbist
   // ==========================================================================
@@ -1887,6 +2045,9 @@ module dabchick_enc_tb;
     for (int comp = 0; comp < 3; comp++)
       if (boundary[comp] != RESIDUAL_WORDS)
         fail($sformatf("after the tile: residual words of comp %0d end at word %0d", comp, boundary[comp]));
+
+    // Residual writes against a direct reset
+    residual_sweep();
   endtask
 
   // ==========================================================================
@@ -1954,7 +2115,7 @@ module dabchick_enc_tb;
       test_name = "workload";
     if (!$value$plusargs("cases=%s", case_directory))
       case_directory = "tests/cases";
-    watchdog_cycles = test_name == "workload" ? 160000 : 120000;
+    watchdog_cycles = test_name == "workload" || test_name == "mbist" ? 160000 : 120000;
     $display("run %s, clk period %0.3f ns", test_name, clk_period);
 
     case (test_name)
