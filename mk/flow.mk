@@ -10,6 +10,11 @@ FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dabchick_enc/$(FLOW_VARIANT)
 FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/dabchick_enc/$(FLOW_VARIANT)
 FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 
+# The routed database's last repairs land in a variant of their own, whose
+# results are the flow's final ones.
+ECO_VARIANT  := $(FLOW_VARIANT)_eco
+ECO_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/dabchick_enc/$(ECO_VARIANT)
+
 # Every stage runs on exactly FLOW_CORES threads, so repeated runs agree.
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -25,8 +30,9 @@ FLOW_PLACE_IN  := flow/sram_registers.tcl flow/global_connect.tcl
 FLOW_RESIZE_IN := flow/scan_stitch.tcl
 FLOW_CTS_IN    := flow/clock_tree.tcl flow/clock_repair.tcl
 FLOW_ROUTE_IN  := flow/global_route.tcl
+FLOW_ECO_IN    := flow/eco.tcl
 
-.PHONY: synth floorplan place cts route final flow-ci flow-report early check-floorplan \
+.PHONY: synth floorplan place cts route final eco flow-ci flow-report early check-floorplan \
         clock-check flow-image routed-image flow-force
 
 # ----------------------------------------------------------------------------
@@ -62,6 +68,9 @@ $(FLOW_STAMPS)/route.sum: $(FLOW_STAMPS)/cts.sum flow-force
 
 $(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/route.sum flow-force
 	@$(call flow_sum,cat $<)
+
+$(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/final.sum flow-force
+	@$(call flow_sum,cat $<; sha1sum $(FLOW_ECO_IN))
 
 flow-force:
 
@@ -118,12 +127,29 @@ $(FLOW_STAMPS)/final: $(FLOW_STAMPS)/final.sum $(FLOW_STAMPS)/route \
 	$(ORFS) do-gds
 	touch $@
 
+# Slew and hold repair on the routed database, then the final report and
+# GDS of the repaired one. The synthesized netlist and the scan chain order
+# go beside it for sign-off and the shift simulation.
+$(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/final \
+                    $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,flow-force)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	ECO_RESULTS=$(ECO_RESULTS) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	touch $@
+
 synth: $(FLOW_STAMPS)/synth
 floorplan: $(FLOW_STAMPS)/floorplan
 place: $(FLOW_STAMPS)/place
 cts: $(FLOW_STAMPS)/cts
 route: $(FLOW_STAMPS)/route
 final: $(FLOW_STAMPS)/final
+eco: $(FLOW_STAMPS)/eco
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -161,8 +187,10 @@ CLOCK_INSERTION_MAX ?= 2.7
 CLOCK_SKEW_MAX      ?= 0.6
 CLOCK_PORT_WINDOW   ?= 0.4
 
+CLOCK_RESULTS       ?= $(ECO_RESULTS)
+
 clock-check:
-	FLOW_DATABASE=$(FLOW_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	FLOW_DATABASE=$(CLOCK_RESULTS)/6_final.odb FLOW_SPEF=$(CLOCK_RESULTS)/6_final.spef \
 	CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
 	CLOCK_PORT_WINDOW=$(CLOCK_PORT_WINDOW) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_check
@@ -180,5 +208,5 @@ flow-image: $(FLOW_STAMPS)/place
 
 # Routed picture from the final GDS, without a flow run under it
 routed-image:
-	FLOW_GDS=$(FLOW_RESULTS)/6_final.gds FLOW_IMAGE=$(FLOW_WORK)/routed.png \
+	FLOW_GDS=$(ECO_RESULTS)/6_final.gds FLOW_IMAGE=$(FLOW_WORK)/routed.png \
 	  klayout -b -r flow/save_routed_image.py

@@ -6,10 +6,11 @@ include = "signoff/dabchick_enc.limits.toml"
 design  = "design.json"
 patience = 4
 
-# variant is the flow's FLOW_VARIANT, so another run can be signed off
+# variant names a results folder of the flow. The routed database's ECO
+# writes FLOW_VARIANT base to base_eco, and another run can be signed off
 # with -D variant=NAME.
 [vars]
-variant = "base"
+variant = "base_eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/dabchick_enc/$variant/1_2_yosys.v"
