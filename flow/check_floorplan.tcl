@@ -341,11 +341,21 @@ foreach net [$block getNets] {
       }
     }
   }
+  # dbWire has no shape list in Tcl: walk it with the wire decoder and count
+  # the path points that lie on TopMetal2.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
-        incr top_shapes
+    set dec [odb::dbWireDecoder]
+    $dec begin $wire
+    while {1} {
+      set op [$dec next]
+      if {$op == $::odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_POINT} {
+        if {[[$dec getLayer] getName] eq "TopMetal2"} {
+          incr top_shapes
+        }
       }
     }
   }
