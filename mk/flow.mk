@@ -168,11 +168,12 @@ flow-ci: $(FLOW_STAMPS)/global_place
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow
 
 CHECK_DATABASE ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_LOG_STEM ?= check_floorplan
 
 # CHECK_DATABASE may name another database, such as one with a pin moved.
 check-floorplan: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(CHECK_DATABASE)),$(FLOW_STAMPS)/place)
 	FLOW_DATABASE=$(CHECK_DATABASE) \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=$(CHECK_LOG_STEM)
 
 # Slow-corner setup summary and the worst paths after placement
 flow-report: $(FLOW_STAMPS)/place
@@ -188,12 +189,13 @@ CLOCK_SKEW_MAX      ?= 0.6
 CLOCK_PORT_WINDOW   ?= 0.4
 
 CLOCK_RESULTS       ?= $(ECO_RESULTS)
+CLOCK_LOG_STEM      ?= clock_check
 
 clock-check:
 	FLOW_DATABASE=$(CLOCK_RESULTS)/6_final.odb FLOW_SPEF=$(CLOCK_RESULTS)/6_final.spef \
 	CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
 	CLOCK_PORT_WINDOW=$(CLOCK_PORT_WINDOW) \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_check
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_LOG_STEM)
 
 early: $(FLOW_STAMPS)/place
 	signoff run signoff/dabchick_enc.toml --early $(FLOW_RESULTS)/3_place.odb

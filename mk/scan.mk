@@ -45,10 +45,11 @@ scan-stitch:
 NETLIST     ?= $(SCAN_OUT)/stitched.v
 SCAN_CHAINS ?= $(dir $(NETLIST))scan_chains.txt
 SCAN_PERIOD ?= 40.0
+SCAN_SIM_WORK ?= $(SCAN_DIR)/sim
 
 scan-sim:
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) \
-	  --bench scripts/scan_shift_sim.v --work $(SCAN_DIR)/sim --period $(SCAN_PERIOD) \
+	  --bench scripts/scan_shift_sim.v --work $(SCAN_SIM_WORK) --period $(SCAN_PERIOD) \
 	  --models $(SCAN_MODELS)
 
 # ----------------------------------------------------------------------------
@@ -59,7 +60,7 @@ scan-sim:
 # first and Icarus runs the result with the kit models. X_CHECK_RTL may
 # name a copy of rtl/.
 X_CHECK_RTL   ?= rtl
-X_CHECK_DIR   := $(SCAN_DIR)/x_check
+X_CHECK_DIR   ?= $(SCAN_DIR)/x_check
 X_CHECK_FILES := $(patsubst rtl/%,$(X_CHECK_RTL)/%,$(shell $(PYTHON) -c \
                    'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
