@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/dabchick_enc.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 CI_DATABASE     = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci signoff-function ci-floorplan ci-early
+.PHONY: ci signoff-function ci-x-check ci-floorplan ci-early
 
 # Function checks of the sign-off command
 signoff-function:
@@ -20,4 +20,7 @@ ci-floorplan: flow-ci
 ci-early: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_DATABASE) --out $(BUILD)/signoff/early -j 8
 
-ci: model-test signoff-function flow-ci ci-floorplan ci-early
+# The four-state check on the RTL, and once on its bad input
+ci-x-check: x-check bad-x-check
+
+ci: model-test signoff-function ci-x-check flow-ci ci-floorplan ci-early
