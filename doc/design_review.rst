@@ -35,8 +35,9 @@ R4     Slice channels of 170 um cannot hold their   high      Two SRAM strips on
                                                                                                           overflow),
                                                                                                           ``check-floorplan``
 R5     Rising-edge SRAM input registers miss the    high      Falling-edge registers on every SRAM        sign-off timing of
-       macros' hold by up to 0.74 ns at slow                  address, data and enable pin                run r005, both modes,
-                                                                                                          slow and fast
+       macros' hold by up to 0.74 ns at slow                  address, data and enable pin                runs r005 and r009,
+                                                                                                          both modes, three
+                                                                                                          corners
 R6     A full flag from the far-east FIFO reaches   medium    Credits in the word merge, counted against  ``contention``
        the west coders about eight cycles late,               free entries less words in flight
        and about 20 words overrun it

@@ -24,8 +24,14 @@ r004   be2b037   detail place    +0.062    -42.19    n/a       n/a       n/a    
 base   be2b037   GDS             met       0         -0.020    0         0      1.26         ``r005_first_complete_pass.rst``
 next   bda3558   GDS             -0.041    n/a       +0.013    0         0      1.258        ``r005_first_complete_pass.rst``
 fix    1797ed0   GDS             +0.158    0         +0.011    0         0      n/a          ``r007_electrical_repair.rst``
+r008   9c21757   sign-off        met       n/a       -0.002    0         n/f    1.280        ``r008_clean_make_signoff.rst``
+r009   98adfa9   sign-off PASS   +0.329    0         +0.010    0         0      1.281        ``r009_signoff_pass.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
 
 The RTL freeze and the outline derived from ``next`` are recorded in
 ``r006_rtl_freeze.rst``. Run ``r002`` was a bench run on the
-synthesized RTL and has no layout figures.
+synthesized RTL and has no layout figures. Runs r008 and r009 are whole
+``make signoff`` runs from a clean checkout; in r008 the DRC deck had
+not finished (n/f) when the machine stopped, and r009 passed every
+check. ``runs/signoff.csv`` holds the figures that the sign-off command
+wrote in r009 (``make signoff SIGNOFF_ARGS=--record``).

@@ -13,66 +13,73 @@ buffers, so the macro contains seven kit SRAMs.
 <img src="runs/layout.png" alt="Placed layout" width="640">
 
 Slices in orange (Y), yellow (Co) and purple (Cg), shared units in blue, SRAM pin
-registers in red, macros dark (run r004, detailed placement).
+registers in red, macros dark (run r009, placed database). The routed
+GDS of the same run is in `runs/routed.png`.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, recorded
-in `runs/`. Every flow run listed uses the RTL of commit `be2b037`. Run
-`next` used the flow scripts of `bda3558` and had the whole sign-off run
-but DRC; run `fix` (scripts of `1797ed0`) was rebuilt from the clock tree
-on the same placement and had the timing, electrical, routing and antenna
-checks run.
+The figures below come from run r009: `make signoff` on a clean
+checkout of commit `98adfa9`, recorded in `runs/r009_signoff_pass.rst`
+and `runs/signoff.csv`. The RTL is that of the freeze at `be2b037`.
+There is one level, so flat timing equals the level's timing.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock, setup at slow (func) | 9.433 ns, WNS >= 0 | +0.158 ns | `fix`, sign-off `slack` |
-| Hold at fast, both modes | >= 0 | +0.011 ns | `fix`, sign-off `slack` |
-| Configuration clock | 20 ns | met | `fix`, sign-off `slack` |
-| First pass of a tile | <= 12,288 cycles | 10,425 cycles | bench `workload`, run `next` |
-| Cells after synthesis (estimate) | about 32,000 (ceiling 64,000) | 44,630 | r004 |
-| Utilization | 53% | 54.5% routed; frozen outline gives 52.9% | `next`, r006 |
-| Aspect ratio | 1.6 | 1.6000 (2782.08 x 1738.80 um); frozen 2824.32 x 1765.26 um | `next`, r006 |
-| Clock insertion, slow | <= 2.7 ns | 2.159 ns | `fix`, `make clock-check` |
-| Clock skew, slow | <= 0.6 ns | 0.463 ns | `fix`, `make clock-check` |
-| Port-register window | <= 0.4 ns | 0.307 ns (clk), 0.164 ns (cfg_clk, `next`) | `fix`, `make clock-check` |
-| Static IR drop per rail | <= 2% | VDD 0.08%, VSS 0.09% | `next`, sign-off `ir` |
-| Power, workload | | 60.7 mW | `next`, sign-off `ir` |
-| Slew, capacitance, fanout | Liberty limits | 10 port buffers over capacitance, 7 pins over slew, 7 scan ports unbuffered | `fix`, sign-off `electrical` |
-| DRC, kit deck | 0 | not judged (run ended before the extra rule sets finished) | `next` |
-| Routing DRC, antennas | 0 | 0, 0 | `fix` |
-| LVS, equivalence, RTL match | pass | pass | `next` |
-| Gate-level bench, crossings, structure | pass | pass | `next` |
-| Bench, mutants, coverage | pass | pass; 2 mutant survivors, 2 branch arms uncovered (the `test_mode` reset bypass) | `next` |
-| Liberty within 3% of extracted timing | 3% | not built yet | |
+| Target | Limit | Result |
+|---|---|---|
+| Core clock, setup at slow, func / shift | 9.433 ns, slack >= 0 | +0.329 / +1.563 ns |
+| Hold at fast, both modes | slack >= 0 | +0.010 ns |
+| Configuration clock | 20 ns | met |
+| First pass of a tile | <= 12,288 cycles | 10,425 cycles |
+| Cells after synthesis | about 32,000 (ceiling 64,000) | 44,623 |
+| Utilization | 53% | 53.4% routed |
+| Aspect ratio | 1.6 | 1.6000 (2824.32 x 1765.26 um) |
+| Clock insertion, slow | <= 2.7 ns | 2.374 ns (`make clock-check`) |
+| Clock skew, slow | <= 0.6 ns | 0.454 ns (`make clock-check`) |
+| Port-register window, slow | <= 0.4 ns | 0.253 ns (clk), 0.069 ns (cfg_clk) |
+| Static IR drop per rail | <= 2% | VDD 0.077%, VSS 0.095% |
+| Power, workload run (estimate, zero-delay activity) | | 62.5 mW |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over at any corner |
+| DRC, kit deck with extra rules | 0 | 0 (density rules not run) |
+| LVS, equivalence, RTL match, gate-level bench | pass | pass |
+| Mutants, all / control | 85% / 70% | 100% / 95% |
+| Coverage, lines / branches | 90% | 100% / 100% |
+| Liberty within 3% of extracted timing | 3% | not built yet |
 
-The design is not signed off. `signoff/pending` lists every open item
-with its figure. There is one level, so flat timing equals the level's
-timing.
+The sign-off command gave `SIGNOFF PASS` on r009, both modes at the
+slow, typical and fast corners, so `signoff/pending` is empty. Its min
+and max RC corners are the kit's nominal extraction scaled by 0.88 and
+1.12, so the fast and slow wire figures are estimates.
 
 ## Status
 
 Closed: the specification and review table (`doc/`), the Python model
-and cases, the full RTL at size (four lanes), the self-checking bench with
-eight runs that pass on the RTL and on the design as Yosys reads it, the
-mutant draw and coverage in CI, the constraints by mode, and the flow from
-synthesis to GDS with the project's own floorplan, pin, grid, scan,
-clock-tree and repair scripts.
+and cases, the full RTL at size, the self-checking bench with twelve
+runs, the mutant draw and coverage in CI, the constraints by mode, and
+the flow from synthesis to GDS with the project's own floorplan, pin,
+grid, scan, clock-tree, repair and ECO scripts. One `make signoff` from
+a clean checkout (r009) passed the sign-off command and the own checks,
+and each own check has been seen to fail on a bad input.
 
 RTL freeze is declared at commit `be2b037`. The routed standard cells
-take 1.258 mm2 and the macros 1.338 mm2, so 53% utilization and a width of
-1.6 times the height give a core of 4.90 mm2, that is a die of
-2824.32 x 1765.26 um (463 rows, core 2804.16 um wide, which keeps the two
-SRAM strips). The flow now uses this outline; the runs listed above used
-the die of 2782.08 x 1738.80 um derived from the placed area.
+took 1.258 mm2 and the macros 1.338 mm2 in run `next`, so 53%
+utilization and a width of 1.6 times the height give a core of
+4.90 mm2, that is a die of 2824.32 x 1765.26 um (463 rows, core
+2804.16 um wide, which keeps the two SRAM strips). Run r009 used this
+outline (`runs/r006_rtl_freeze.rst`). Later RTL changes need a reason
+from a report, a review or a failing test, written in the commit.
 
-Open: the electrical limits on four output-port buffers and the
-unbuffered scan inputs, a DRC verdict from the kit's deck, a sign-off run
-that finishes and records `runs/signoff.csv`, a run on the frozen outline,
-the hand-off views (LEF, Liberty at three corners, SPEF, SDC), and one
-complete `make signoff` from a clean checkout, which has not been run yet.
-The own checks pass on run `next`: scan shift through all eight chains,
-the four-state check, the clock check and the floorplan check.
+Open:
+
+- The hand-off views: LEF abstract, Liberty at three corners held to
+  3% of the extracted timing, and the timing of two abutted instances
+  with those models. The Makefile does not build them yet.
+- One control mutant lives (`rtl/row_lift.sv:166`, `active & from_buffer`
+  stuck at 1 in `feed`). Reading the RTL shows that the counters it
+  gates are zero whenever the term is zero, but this is not proved, and
+  no test tells the two apart.
+- The kit's density rules were not run. The chip's fill is expected to
+  meet them.
+- The equivalence and RTL checks compare with `scan_en` and `test_mode`
+  low. Scan is covered by `make scan-sim` on the final netlist.
 
 ## Use
 
@@ -81,8 +88,10 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model self-test, the sign-off command's checks `lock`, `design`,
-`bench`, `mutants` and `coverage`, and the flow through global placement
-with its constraint, floorplan and early sign-off checks.
+`bench`, `mutants` and `coverage`, the four-state check on the RTL and
+on its bad input, and the flow through global placement with its
+constraint, floorplan and early sign-off checks. It takes about six
+minutes on 15 cores.
 
 | Target                | What it does                                             |
 |-----------------------|----------------------------------------------------------|
@@ -95,8 +104,17 @@ with its constraint, floorplan and early sign-off checks.
 | `make check-floorplan`| holds the placed design to the floorplan targets         |
 | `make early`          | `signoff run --early` on the placed database             |
 | `make cts`, `route`, `final` | clock tree, routing, fill and GDS                 |
-| `make scan-sim`, `x-check`, `clock-check` | the project's own checks             |
-| `make signoff`        | rebuilds what changed to GDS, runs `signoff` and the own checks |
+| `make eco`            | last slew, fanout and hold repairs on the routed database, GDS |
+| `make own-checks`     | scan shift, four-state, clock and floorplan checks on the final design |
+| `make own-checks-bad` | runs each own check on a bad input, which it must fail |
+| `make flow-image`, `routed-image` | placed and routed pictures            |
+| `make signoff`        | rebuilds what changed to GDS, runs `signoff` and both own-check targets |
+
+Each stage saves its database and restarts only when the content of its
+inputs changes. `make signoff SIGNOFF_ARGS=--record` also writes the
+run's figures to `runs/signoff.csv`, which the sign-off command compares
+on later runs. From a clean checkout it took about 40 minutes to the
+GDS and 55 minutes of sign-off in r009, most of it the DRC deck.
 
 ## Tools
 
