@@ -77,17 +77,15 @@ set_input_delay {*}$core_outside   0.0 [get_ports rst_n]
 set_input_delay {*}$config_outside 0.0 [get_ports cfg_rst_n]
 
 # rst_n and cfg_rst_n are asynchronous and synchronized inside. The bound
-# keeps each reset wire, and in shift mode its bypass net, within 4.5 ns.
-# It ends at the first synchronizer stages and the asynchronous register
-# pins. The bypass also feeds the synchronous reset terms of the datapath,
-# whose D pins capture nothing while scan_en is high, so those paths keep
-# the port's ordinary budget from its clock.
+# keeps each reset wire to its synchronizer's first stage within 4.5 ns.
 set reset_ends [concat [get_pins {u_*rst_sync.stage1*/D}] [all_registers -async_pins]]
 set_max_delay -ignore_clock_latency 4.5 -from [get_ports {rst_n cfg_rst_n}] -to $reset_ends
 
-# The remaining paths from the reset ports run through the bypass into
-# the synchronous reset terms, live only in scan shift. The caller sets
-# their bound in bypass_bound.
+# In scan shift the bypass takes the reset ports around the synchronizers
+# to every register's reset pins and synchronous reset terms. The caller
+# sets the bound of those paths in bypass_bound. Note that the data pins
+# that all_registers returns include the asynchronous reset pins, so this
+# bound, not 4.5 ns, applies to the bypass into them.
 set bypass_ends {}
 foreach pin [all_registers -data_pins] {
   if {![string match u_*rst_sync.stage1* [get_full_name $pin]]} {

@@ -42,9 +42,13 @@ the input pin of an antenna diode (``ANTENNA_216/A``) under the 4.5 ns
 reset bound. The flow writes that bound into its copy of the
 constraints (``6_final.sdc``) once without its ``-to`` list, so the
 flow's report times every path from the reset ports, a diode's pin too.
-The project's constraints end the bound at the synchronizers' first
-stages and the asynchronous pins, and sign-off, which reads them, has no
-such endpoint. Sign-off's recovery on the same reset net passed with
+In the project's constraints the bound ends at the synchronizers' first
+stages, and sign-off, which reads them, has no such endpoint. Reading
+those constraints back showed that in scan shift the bypass bound (one
+40 ns cycle), not 4.5 ns, applies to the bypass into the registers'
+reset pins, because the register data pins that the constraints collect
+include those pins. The slowest such path measured 5.56 ns at slow.
+The comment in the constraints was corrected to say so. Sign-off's recovery on the same reset net passed with
 2.56 ns to spare.
 
 2. Sign-off
