@@ -1,0 +1,31 @@
+# ============================================================================
+# write_views.tcl    Timing model of one corner, LEF and netlist
+# ============================================================================
+
+# One corner a session: with several corners loaded, every model gets the
+# slow clock-to-output delays.
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DATABASE)
+read_spef $::env(VIEW_SPEF)
+read_sdc $::env(VIEW_SDC)
+
+write_timing_model -library_name dabchick_enc_$corner -cell_name dabchick_enc \
+  $::env(VIEW_DIR)/dabchick_enc_$corner.lib
+
+# The netlist leaves out the fill cells and keeps the antenna diodes,
+# whose pins the SPEF loads.
+if {$corner eq "typ"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/dabchick_enc.lef
+  set fill {}
+  foreach master [[ord::get_db] getLibs] {
+    foreach cell [$master getMasters] {
+      if {[$cell getType] eq "CORE_SPACER"} {
+        lappend fill [$cell getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $fill $::env(VIEW_DIR)/dabchick_enc.v
+}
