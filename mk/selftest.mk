@@ -11,14 +11,16 @@
 #                       0.05 ns
 #   bad-check-floorplan the routed database with east_pix_data[0] moved
 #                       20 um away from its west partner
+#   bad-views-check     timing models whose east_pix_valid delays at slow
+#                       are 10% longer
 #
-# own-checks-bad runs all four and fails if any check passed on its bad
+# own-checks-bad runs all five and fails if any check passed on its bad
 # input or failed without the expected line.
 
 SELFTEST_DIR := $(CURDIR)/$(BUILD)/selftest
 EXPECT_FAIL   = scripts/expect_fail.sh
 
-.PHONY: own-checks-bad bad-scan-sim bad-x-check bad-clock-check bad-check-floorplan
+.PHONY: own-checks-bad bad-scan-sim bad-x-check bad-clock-check bad-check-floorplan bad-views-check
 
 bad-scan-sim: eco
 	mkdir -p $(SELFTEST_DIR)
@@ -54,9 +56,18 @@ bad-check-floorplan: eco
 	  $(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(SELFTEST_DIR)/moved_pin.odb \
 	  CHECK_LOG_STEM=check_floorplan_bad
 
+bad-views-check: views
+	mkdir -p $(SELFTEST_DIR)/views
+	cp $(VIEWS_DIR)/dabchick_enc_*.lib $(SELFTEST_DIR)/views/
+	$(PYTHON) scripts/skew_model.py $(VIEWS_DIR)/dabchick_enc_slow.lib \
+	  $(SELFTEST_DIR)/views/dabchick_enc_slow.lib --pin east_pix_valid --scale 1.1
+	$(EXPECT_FAIL) views-check "FAIL  east_pix_valid delay_max" $(SELFTEST_DIR)/views_check.log -- \
+	  $(MAKE) --no-print-directory views-check VIEW_CHECK_LIB_DIR=$(SELFTEST_DIR)/views \
+	  VIEWS_CHECK=$(SELFTEST_DIR)/views_check
+
 own-checks-bad: eco
 	@missed=""; \
-	for check in scan-sim x-check clock-check check-floorplan; do \
+	for check in scan-sim x-check clock-check check-floorplan views-check; do \
 	  $(MAKE) --no-print-directory -s bad-$$check || missed="$$missed $$check"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "OWN CHECKS BAD-INPUT FAIL:$$missed"; exit 1; fi; \

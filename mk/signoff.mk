@@ -25,10 +25,12 @@ own-checks: eco
 
 # The flow rebuilds what changed up to the ECO, then the sign-off command judges the
 # result and the own checks follow, whatever its verdict, first on the
-# design and then each on its bad input (mk/selftest.mk).
+# design and then each on its bad input (mk/selftest.mk). The hand-off
+# views are written and checked last.
 signoff: eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status

@@ -8,7 +8,7 @@
 # corners, as the kit has only nominal extraction rules.
 
 VIEWS_DIR     := $(CURDIR)/$(BUILD)/views
-VIEWS_CHECK   := $(VIEWS_DIR)/check
+VIEWS_CHECK   ?= $(VIEWS_DIR)/check
 VIEW_CORNERS  := slow typ fast
 VIEW_RC_slow  := 1.12
 VIEW_RC_typ   := 1.0
