@@ -43,11 +43,18 @@ cycles.
 The east outputs of one instance leave at most 4.05 ns after its clock
 (5.1 ns output budget), and the west inputs of the next assume 4.2 ns,
 so abutted instances close setup directly at the slow corner. Hold
-between neighbours rests on the Liberty models of the macro: the chip
+between neighbours rests on the timing models of the macro: the chip
 must time two abutted instances with those models at the fast corner,
 with the clock arrival of each instance taken from the chip's tree.
 The port registers of one instance lie within a 0.4 ns window of
 clock arrival, which the chip's clock skew between neighbours adds to.
+
+``make views-check`` times such a pair with equal clock arrival at both
+instances, the block's own clock margins (0.28 ns setup and 0.05 ns hold
+uncertainty, 5% derates) and 10 fF on the outer east pins. The models
+carry each instance's clock tree in their arcs, and the checks of a model
+are not derated, so the flat pair, which derates both trees, is the
+stricter of the two.
 
 3. Resets
 =========
@@ -70,6 +77,28 @@ TopMetal2 is not used inside the block.
 5. Views
 ========
 
-The chip receives the GDS, a LEF abstract, Liberty models at the slow,
-typical and fast corners, the netlist, SPEF and the SDC by mode. The
-README lists which of these views exist and which run made them.
+``make views`` writes the views below into ``build/views`` from the final
+database, and ``make views-check`` checks them.
+
+==============================  ==============================================
+File                            Contents
+==============================  ==============================================
+``dabchick_enc.gds``            layout, Metal1 to TopMetal1
+``dabchick_enc.lef``            abstract, pins and obstructions by layer
+``dabchick_enc.v``              netlist with antenna diodes, without fill
+``dabchick_enc_CORNER.lib``     timing model at ``slow``, ``typ`` and ``fast``
+``dabchick_enc_CORNER.spef``    parasitics at the same corners
+``dabchick_enc_MODE.sdc``       constraints of ``func`` and ``shift``
+==============================  ==============================================
+
+The kit's extraction rules are nominal only, so the slow and fast SPEF
+files scale the nominal resistance and capacitance by 1.12 and 0.88. The
+models are written from the clocks alone: no port budget, driving cell,
+load, uncertainty or derate is in them. Their output delays are tables
+over load. Their setup and hold times are single values for an input
+transition of zero, which is where ``make views-check`` compares them
+with the flat timing. An input transition of 0.1 ns moved the flat
+figures by up to 0.06 ns at the slow corner on the database of run r009,
+and the models do not show that. The mode
+SDC files are written from the project's constraints after the routed
+tree is loaded, so their port budgets are plain numbers.
