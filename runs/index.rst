@@ -26,12 +26,13 @@ next   bda3558   GDS             -0.041    n/a       +0.013    0         0      
 fix    1797ed0   GDS             +0.158    0         +0.011    0         0      n/a          ``r007_electrical_repair.rst``
 r008   9c21757   sign-off        met       n/a       -0.002    0         n/f    1.280        ``r008_clean_make_signoff.rst``
 r009   98adfa9   sign-off PASS   +0.329    0         +0.010    0         0      1.281        ``r009_signoff_pass.rst``
+r010   7d8cacf   sign-off PASS   +0.326    0         +0.051    0         0      1.281        ``r010_views.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
 
 The RTL freeze and the outline derived from ``next`` are recorded in
 ``r006_rtl_freeze.rst``. Run ``r002`` was a bench run on the
-synthesized RTL and has no layout figures. Runs r008 and r009 are whole
-``make signoff`` runs from a clean checkout; in r008 the DRC deck had
-not finished (n/f) when the machine stopped, and r009 passed every
-check. ``runs/signoff.csv`` holds the figures that the sign-off command
-wrote in r009 (``make signoff SIGNOFF_ARGS=--record``).
+synthesized RTL and has no layout figures. Runs r008 to r010 are whole
+``make signoff`` runs from a clean checkout. In r008 the DRC deck had
+not finished (n/f) when the machine stopped, and r009 and r010 passed
+every check. ``runs/signoff.csv`` holds the figures that the sign-off
+command wrote in r010 (``make signoff SIGNOFF_ARGS=--record``).

@@ -146,6 +146,6 @@ On bad inputs (``make own-checks-bad`` at e1bf07c on this build)::
 4. Pictures
 ===========
 
-``runs/layout.png`` is the placed database of this run by unit, and
-``runs/routed.png`` the final GDS (``make routed-image``), both drawn
-from this run's build.
+The pictures were drawn from this run's build and then again from
+r010's, whose placed database is the same. ``runs/layout.png`` shows the
+placement by unit and ``runs/routed.png`` the final GDS of r010.

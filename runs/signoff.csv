@@ -8,11 +8,11 @@ dabchick_enc,core_area_um2,4.90767e+06
 dabchick_enc,die_area_um2,4.98566e+06
 dabchick_enc,excepted_endpoints,4233
 dabchick_enc,exceptions,11
-dabchick_enc,hold_slack_ns,0.009721
+dabchick_enc,hold_slack_ns,0.051058
 dabchick_enc,max_delays_ns,53.933
 dabchick_enc,period_ns,9.433
-dabchick_enc,power_mw,62.4647
-dabchick_enc,setup_slack_ns,0.329003
+dabchick_enc,power_mw,62.4631
+dabchick_enc,setup_slack_ns,0.326232
 dabchick_enc,synth_cells,44623
 dabchick_enc,timed_endpoints,46461
-dabchick_enc,wire_length_um,4.2062e+06
+dabchick_enc,wire_length_um,4.20624e+06
