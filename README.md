@@ -46,8 +46,8 @@ There is one level, so flat timing equals the level's timing.
 | Two abutted instances, models: setup at slow / hold at fast | slack >= 0 | +5.845 / +0.334 ns (pixel chain) |
 | Two abutted instances, flat | slack >= 0 | +5.694 / +0.260 ns (pixel chain) |
 
-The sign-off command gave `SIGNOFF PASS` on r010, as on r009, both modes at the
-slow, typical and fast corners, so `signoff/pending` is empty. Its min
+The sign-off command gave `SIGNOFF PASS` on r010, as on r009, in both
+modes at the slow, typical and fast corners, so `signoff/pending` is empty. Its min
 and max RC corners are the kit's nominal extraction scaled by 0.88 and
 1.12, so the fast and slow wire figures are estimates.
 
@@ -57,9 +57,9 @@ Closed: the specification and review table (`doc/`), the Python model
 and cases, the full RTL at size, the self-checking bench with twelve
 runs, the mutant draw and coverage in CI, the constraints by mode, and
 the flow from synthesis to GDS with the project's own floorplan, pin,
-grid, scan, clock-tree, repair and ECO scripts. One `make signoff` from
-a clean checkout (r009, then r010) passed the sign-off command and the
-own checks, and each own check failed on its bad input.
+grid, scan, clock-tree, repair and ECO scripts. Two runs of
+`make signoff` from a clean checkout (r009 and r010) passed the sign-off
+command and the own checks, and each own check failed on its bad input.
 
 RTL freeze is declared at commit `be2b037`. The routed standard cells
 took 1.258 mm2 and the macros 1.338 mm2 in run `next`, so 53%
@@ -89,7 +89,8 @@ Open:
 - The kit's density rules were not run. The chip's fill is expected to
   meet them.
 - The equivalence and RTL checks compare with `scan_en` and `test_mode`
-  low. Scan is covered by `make scan-sim` on the final netlist.
+  low. `make scan-sim` shifts a pattern through every chain of the
+  final netlist; scan capture is not simulated.
 - Two builds of the same commit with the same thread count gave equal
   routed databases (the working build and r010). The routed results of
   r009 and r010 differ by two cells and a few picoseconds, although only
