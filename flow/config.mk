@@ -78,6 +78,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 9433
 # abc.script maps the same way on pin loads alone.
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 
+# The coefficient buffers' mask pin registers are kept one per pin.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
+
 # Clock gates come from clock_gate.sv alone. No clock gating pass is added
 # to synthesis, and OPENROAD_CLKGATE stays undefined.
 

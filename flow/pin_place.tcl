@@ -172,7 +172,7 @@ if {[llength $scan_ports] != [dict size $scan_tracks]} {
 # West to east: test inputs, configuration side and resets in the centre
 # around the clock, then flags and test outputs.
 set north_groups {
-  scan_en test_mode mbist_en mbist_sel* mbist_addr* mbist_wen mbist_ren mbist_wdata*
+  scan_en test_mode mbist_en mbist_sel* mbist_addr* mbist_wen mbist_ren mbist_bm* mbist_wdata*
   rst_n cfg_rst_n cfg_clk reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*
   flag_* mbist_rvalid mbist_rdata*
 }

@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 
 FLOW_RTL       := $(wildcard rtl/*.sv) design.json
 FLOW_SDC       := $(wildcard constraints/*.sdc)
-FLOW_SYNTH_IN  := $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/synth.tcl flow/abc.script
+FLOW_SYNTH_IN  := $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/synth.tcl flow/synth_keep.tcl flow/abc.script
 FLOW_FLOOR_IN  := flow/make_tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
                   flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl flow/pin_place.tcl
 FLOW_PLACE_IN  := flow/sram_registers.tcl flow/global_connect.tcl

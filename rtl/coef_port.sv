@@ -23,6 +23,7 @@ module coef_port (
   input  logic        test_we,
   input  logic [9:0]  test_addr,
   input  logic [63:0] test_wdata,
+  input  logic [1:0]  test_bm,
   output logic        test_rvalid,
   output logic        ram_req,
   output logic        ram_we,
@@ -68,6 +69,7 @@ module coef_port (
       pick_we    = test_we;
       pick_addr  = test_addr;
       pick_wdata = test_wdata;
+      pick_wmask = {{32{test_bm[1]}}, {32{test_bm[0]}}};
     end
   end
 

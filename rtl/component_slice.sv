@@ -29,6 +29,7 @@ module component_slice #(
   input  logic        test_we,
   input  logic [9:0]  test_addr,
   input  logic [63:0] test_wdata,
+  input  logic [1:0]  test_bm,
   output logic        test_rvalid,
   output logic [63:0] test_rdata
 );
@@ -126,6 +127,7 @@ module component_slice #(
     .test_we      (test_we),
     .test_addr    (test_addr),
     .test_wdata   (test_wdata),
+    .test_bm      (test_bm),
     .test_rvalid  (coef_test_rvalid),
     .ram_req      (coef_req),
     .ram_we       (coef_we),

@@ -2,7 +2,9 @@
 // dabchick_enc.sv    Encoder macro top level
 // ============================================================================
 
-module dabchick_enc (
+module dabchick_enc #(
+  parameter int LANES = 2
+) (
   input  logic        clk,
   input  logic        cfg_clk,
   input  logic        rst_n,
@@ -28,6 +30,7 @@ module dabchick_enc (
   input  logic [9:0]  mbist_addr,
   input  logic        mbist_wen,
   input  logic        mbist_ren,
+  input  logic [1:0]  mbist_bm,
   input  logic [63:0] mbist_wdata,
   output logic [63:0] mbist_rdata,
   output logic        mbist_rvalid,
@@ -263,12 +266,13 @@ module dabchick_enc (
   logic [2:0]  slice_test_we;
   logic [9:0]  slice_test_addr [3];
   logic [63:0] slice_test_wdata [3];
+  logic [1:0]  slice_test_bm [3];
   logic [2:0]  slice_test_rvalid;
   logic [63:0] slice_test_rdata [3];
 
   component_slice #(
     .COMPONENT (0),
-    .LANES     (4),
+    .LANES     (LANES),
     .CREDITS   (8)
   ) u_slice_y (
     .clk          (clk),
@@ -293,13 +297,14 @@ module dabchick_enc (
     .test_we      (slice_test_we[0]),
     .test_addr    (slice_test_addr[0]),
     .test_wdata   (slice_test_wdata[0]),
+    .test_bm      (slice_test_bm[0]),
     .test_rvalid  (slice_test_rvalid[0]),
     .test_rdata   (slice_test_rdata[0])
   );
 
   component_slice #(
     .COMPONENT (1),
-    .LANES     (4),
+    .LANES     (LANES),
     .CREDITS   (8)
   ) u_slice_co (
     .clk          (clk),
@@ -324,13 +329,14 @@ module dabchick_enc (
     .test_we      (slice_test_we[1]),
     .test_addr    (slice_test_addr[1]),
     .test_wdata   (slice_test_wdata[1]),
+    .test_bm      (slice_test_bm[1]),
     .test_rvalid  (slice_test_rvalid[1]),
     .test_rdata   (slice_test_rdata[1])
   );
 
   component_slice #(
     .COMPONENT (2),
-    .LANES     (4),
+    .LANES     (LANES),
     .CREDITS   (8)
   ) u_slice_cg (
     .clk          (clk),
@@ -355,6 +361,7 @@ module dabchick_enc (
     .test_we      (slice_test_we[2]),
     .test_addr    (slice_test_addr[2]),
     .test_wdata   (slice_test_wdata[2]),
+    .test_bm      (slice_test_bm[2]),
     .test_rvalid  (slice_test_rvalid[2]),
     .test_rdata   (slice_test_rdata[2])
   );
@@ -436,6 +443,7 @@ module dabchick_enc (
     .mbist_addr   (mbist_addr),
     .mbist_wen    (mbist_wen),
     .mbist_ren    (mbist_ren),
+    .mbist_bm     (mbist_bm),
     .mbist_wdata  (mbist_wdata),
     .mbist_rdata  (mbist_rdata),
     .mbist_rvalid (mbist_rvalid),
@@ -446,6 +454,7 @@ module dabchick_enc (
     .slice_we     (slice_test_we),
     .slice_addr   (slice_test_addr),
     .slice_wdata  (slice_test_wdata),
+    .slice_bm     (slice_test_bm),
     .slice_rvalid (slice_test_rvalid),
     .slice_rdata  (slice_test_rdata),
     .fifo_req     (fifo_test_req),

@@ -27,7 +27,15 @@ module sram_1024x64 (
     we_q    <= we;
     addr_q  <= addr;
     wdata_q <= wdata;
-    wmask_q <= wmask;
+  end
+
+  // Column passes drive only two mask values, yet every mask pin keeps a
+  // register of its own beside it, as the data pins do. Synthesis would
+  // merge them, so flow/synth_keep.tcl marks these registers to be kept.
+  for (genvar i = 0; i < 64; i++) begin : g_mask
+    always_ff @(negedge clk) begin
+      wmask_q[i] <= wmask[i];
+    end
   end
 
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (

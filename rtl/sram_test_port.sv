@@ -12,6 +12,7 @@ module sram_test_port (
   input  logic [9:0]  mbist_addr,
   input  logic        mbist_wen,
   input  logic        mbist_ren,
+  input  logic [1:0]  mbist_bm,
   input  logic [63:0] mbist_wdata,
   output logic [63:0] mbist_rdata,
   output logic        mbist_rvalid,
@@ -22,6 +23,7 @@ module sram_test_port (
   output logic [2:0]  slice_we,
   output logic [9:0]  slice_addr [3],
   output logic [63:0] slice_wdata [3],
+  output logic [1:0]  slice_bm [3],
   input  logic [2:0]  slice_rvalid,
   input  logic [63:0] slice_rdata [3],
   output logic        fifo_req,
@@ -40,6 +42,7 @@ module sram_test_port (
   logic        ren_q;
   logic [2:0]  sel_q;
   logic [9:0]  addr_q;
+  logic [1:0]  bm_q;
   logic [63:0] wdata_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,6 +60,7 @@ module sram_test_port (
   always_ff @(posedge clk) begin
     sel_q   <= mbist_sel;
     addr_q  <= mbist_addr;
+    bm_q    <= mbist_bm;
     wdata_q <= mbist_wdata;
   end
 
@@ -71,6 +75,7 @@ module sram_test_port (
   logic        taken_we;
   logic [2:0]  taken_sel;
   logic [9:0]  taken_addr;
+  logic [1:0]  taken_bm;
   logic [63:0] taken_wdata;
 
   assign access = mbist_en_q & (wen_q | ren_q) & live;
@@ -90,6 +95,7 @@ module sram_test_port (
     taken_we    <= wen_q;
     taken_sel   <= sel_q;
     taken_addr  <= addr_q;
+    taken_bm    <= bm_q;
     taken_wdata <= wdata_q;
   end
 
@@ -119,6 +125,7 @@ module sram_test_port (
       slice_we[k]    <= taken_we;
       slice_addr[k]  <= taken_addr;
       slice_wdata[k] <= taken_wdata;
+      slice_bm[k]    <= taken_bm;
     end
     fifo_we    <= taken_we;
     fifo_addr  <= taken_addr[7:0];
