@@ -37,6 +37,7 @@ Port                       Dir    Bits  Edge     Clock     Budget
 ``mbist_addr``             in     10    north    clk       4.2 ns input
 ``mbist_wen``              in     1     north    clk       4.2 ns input
 ``mbist_ren``              in     1     north    clk       4.2 ns input
+``mbist_bm``               in     2     north    clk       4.2 ns input
 ``mbist_wdata``            in     64    north    clk       4.2 ns input
 ``mbist_rdata``            out    64    north    clk       5.1 ns output
 ``mbist_rvalid``           out    1     north    clk       5.1 ns output

@@ -274,6 +274,12 @@ Level L (1 to 3) works on the region of rows ``0, p, 2p, ...`` with
   is written to region row 2i and d[i] to region row 2i+1, that is to
   rows ``2ip`` and ``(2i+1)p``.
 
+A column pass streams one strip of four columns (one word wide) down
+the region's rows, reading each word once and writing it once. With two
+lanes each strip is passed twice, first over the low half of its words
+(two columns) and then over the high half, and each write stores only
+its own half by the macro's bit mask, so the other half keeps its data.
+
 Level 1 takes its row input from the pixel stream, one sample per pixel.
 After the three levels the subbands stand as the table shows. The index
 s orders the subbands for coding and names their quantizers.
@@ -407,8 +413,8 @@ instance is then idle.
 ------------
 
 The schedule below is counted in accesses to the single port of the
-coefficient buffer, for four column lanes and pixels arriving back to
-back. The coder has priority on the port and reads one word in four
+coefficient buffer, for both lane counts and pixels arriving back to back. Two lanes are
+built. The coder has priority on the port and reads one word in four
 cycles.
 
 ==========================================  ==============  ==========  ==========
@@ -416,22 +422,23 @@ Phase                                       Port accesses   4 lanes     2 lanes
 ==========================================  ==============  ==========  ==========
 Tile input, YCoCg-R and level-1 rows        1,024 writes    4,096       4,096
 Level-1 column pass, 16 strips              2,048           2,048       4,096
-Level-2 rows and columns                    1,024           under code  under code
-Level-3 rows and columns                    256             under code  under code
+Level-2 rows and columns, 4 / 2 lanes       1,024 / 1,536   under code  under code
+Level-3 rows and columns, 4 / 2 lanes       256 / 384       under code  under code
 First-pass coding, one coefficient a cycle  1,024 reads     4,096       4,096
 Pipeline, FIFO and chain latency                            about 150   about 150
 First pass complete                                         about       about
                                                             10,400      12,450
 ==========================================  ==============  ==========  ==========
 
-The level-2 and level-3 passes take 1,280 of the 2,304 free port slots
-during the 3,072 cycles that the coder spends on level 1.
+The level-2 and level-3 passes take 1,920 of the 2,304 free port slots
+(1,280 with four lanes) during the 3,072 cycles that the coder spends on
+level 1.
 
 8.2 Bound
 ---------
 
-With four lanes, a tile's first pass completes within 12,288 ``clk``
-cycles, counted from the edge that samples its start pixel at the west
+With two lanes, a tile's first pass completes within 16,384 ``clk``
+cycles (12,288 with four), counted from the edge that samples its start pixel at the west
 edge to the edge at which the neighbour samples the last first-pass word
 at the east edge. The bound holds when the code chain is free of other
 words and the three components together produce at most 24 code bits
@@ -455,6 +462,12 @@ eighth rising edge following that edge, one result per read. Accesses
 are pipelined at one per cycle, and a read after a write to the same
 address returns the written data. An access with both ``mbist_wen`` and
 ``mbist_ren`` high is a write and gives no result.
+
+A write to a coefficient buffer (sel 0 to 2) takes the half-word mask
+``mbist_bm`` sampled with it. Bit 0 enables the low 32 data bits and bit
+1 the high 32, and a half whose bit is 0 keeps its stored data, so a
+march can find a mask pin stuck at either value. Writes to the residual
+buffers and the code FIFO ignore ``mbist_bm`` and write whole words.
 
 =====  ==================  ============  ===========
 sel    Memory              Words         Data bits
@@ -486,7 +499,10 @@ them.
 --------------
 
 Module names are the file names in ``rtl/``. The sizing parameter
-``LANES`` gives the column lanes per component, 2 or 4, and 4 is built.
+``LANES`` gives the column lanes per component, 2 or 4. It is set at
+the top, ``dabchick_enc``, which passes it to the three slices, to the
+value whose synthesized cell count comes nearest the planned 32,000
+cells. Four lanes give 44,810 cells and two give 39,538, so 2 is built.
 
 =====================  ==========================================  ==========================================  ==========
 Module                 Instance                                    Function                                    Clock gate
@@ -566,6 +582,7 @@ test_mem                 in    1      0 coefficient buffer, 1 residual buffer
 test_we                  in    1
 test_addr                in    10
 test_wdata               in    64
+test_bm                  in    2      half-word write mask, coefficient buffer only
 test_rvalid              out   1      read result, in cycle t+4 for a request in cycle t
 test_rdata               out   64
 =======================  ====  =====  ==============================================================
