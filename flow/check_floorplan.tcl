@@ -261,6 +261,56 @@ pass "$channels macro channels checked for soft blockages"
 # Pins
 # ----------------------------------------------------------------------------
 
+# The published pin order gives every signal pin its edge and layer, and
+# the line order gives the order along each edge.
+set order_file  [file join [file dirname [file normalize [info script]]] dabchick_enc.pins]
+set order_edge  [dict create]
+set order_layer [dict create]
+set order_ports [dict create west {} east {} north {} south {}]
+if {![file readable $order_file]} {
+  fail "pin order $order_file cannot be read"
+} else {
+  set stream [open $order_file]
+  set order_lines [split [read $stream] "\n"]
+  close $stream
+  set line_number 0
+  foreach line $order_lines {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)(?:\[([0-9]+)(?::([0-9]+))?\])?\s+(west|east|north|south)\s+(\S+)\s+\S} \
+          $line -> base first last edge layer]} {
+      fail "pin order line $line_number is not understood: $line"
+      continue
+    }
+    if {$first eq ""} {
+      set names [list $base]
+    } else {
+      scan $first %d first
+      if {$last eq ""} {
+        set last $first
+      }
+      scan $last %d last
+      set step  [expr {$last >= $first ? 1 : -1}]
+      set names {}
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend names "$base\[$bit\]"
+      }
+    }
+    foreach name $names {
+      if {[dict exists $order_edge $name]} {
+        fail "pin order line $line_number names $name a second time"
+        continue
+      }
+      dict set order_edge  $name $edge
+      dict set order_layer $name $layer
+      dict lappend order_ports $edge $name
+    }
+  }
+}
+
 proc pin_shape {bterm} {
   set bpins [$bterm getBPins]
   if {[llength $bpins] != 1} {
@@ -273,12 +323,17 @@ proc pin_shape {bterm} {
   return [lindex $boxes 0]
 }
 
-set north 0
-set pairs 0
+# Edge, layer and partner of every signal pin
+set placed  [dict create]
+set pairs   0
+set ordered 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
     continue
+  }
+  if {![dict exists $order_edge $name]} {
+    fail "port $name is not in the pin order"
   }
   set shape [pin_shape $bterm]
   if {$shape eq ""} {
@@ -286,6 +341,33 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set layer [[$shape getTechLayer] getName]
+
+  set edges {}
+  if {[$shape xMin] == [$die xMin]} {
+    lappend edges west
+  }
+  if {[$shape xMax] == [$die xMax]} {
+    lappend edges east
+  }
+  if {[$shape yMax] == [$die yMax]} {
+    lappend edges north
+  }
+  if {[$shape yMin] == [$die yMin]} {
+    lappend edges south
+  }
+  if {[dict exists $order_edge $name]} {
+    set edge [dict get $order_edge $name]
+    if {$edge ni $edges} {
+      fail "port $name is not on the $edge edge that the pin order gives"
+    } elseif {$layer ne [dict get $order_layer $name]} {
+      fail "port $name is on $layer, not on [dict get $order_layer $name] as the pin order gives"
+    } else {
+      incr ordered
+    }
+    set centre [expr {$edge in {west east} ? ([$shape yMin] + [$shape yMax]) / 2.0 \
+                                           : ([$shape xMin] + [$shape xMax]) / 2.0}]
+    dict set placed $name [expr {$centre / $dbu}]
+  }
 
   if {[string match west_* $name]} {
     set partner [$block findBTerm "east_[string range $name 5 end]"]
@@ -307,13 +389,39 @@ foreach bterm [$block getBTerms] {
     if {[$block findBTerm "west_[string range $name 5 end]"] eq "NULL"} {
       fail "port $name has no west partner"
     }
-  } elseif {[$shape yMax] != [$die yMax]} {
-    fail "port $name is not on the north edge"
-  } else {
-    incr north
   }
 }
-pass "$pairs west and east pairs, $north north pins"
+
+dict for {name edge} $order_edge {
+  if {[$block findBTerm $name] eq "NULL"} {
+    fail "pin order names $name, which the design lacks"
+  }
+}
+
+# Order along each edge, west and east from the south, north and south
+# from the west
+set direction {west north east north north east south east}
+set sequence_faults 0
+dict for {edge names} $order_ports {
+  set previous {}
+  foreach name $names {
+    if {![dict exists $placed $name]} {
+      continue
+    }
+    if {$previous ne "" && [dict get $placed $name] <= [dict get $placed $previous]} {
+      fail [format "%s pin %s is not %s of %s (%.2f and %.2f um)" $edge $name \
+        [dict get $direction $edge] $previous [dict get $placed $name] [dict get $placed $previous]]
+      incr sequence_faults
+    }
+    set previous $name
+  }
+}
+
+set counts [lmap edge {west east north} {llength [dict get $order_ports $edge]}]
+pass "$pairs west and east pairs at equal offsets, $ordered pins on the edge and layer of the pin order"
+if {!$sequence_faults} {
+  pass [format "pins in the published order: %d west, %d east, %d north" {*}$counts]
+}
 
 # ----------------------------------------------------------------------------
 # Routing layers

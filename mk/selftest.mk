@@ -11,16 +11,19 @@
 #                       0.05 ns
 #   bad-check-floorplan the routed database with east_pix_data[0] moved
 #                       20 um away from its west partner
+#   bad-pin-order       the placed database with mbist_bm[0] and
+#                       mbist_bm[1] swapped against the published order
 #   bad-views-check     timing models whose east_pix_valid delays at slow
 #                       are 10% longer
 #
-# own-checks-bad runs all five and fails if any check passed on its bad
+# own-checks-bad runs all six and fails if any check passed on its bad
 # input or failed without the expected line.
 
 SELFTEST_DIR := $(CURDIR)/$(BUILD)/selftest
 EXPECT_FAIL   = scripts/expect_fail.sh
 
-.PHONY: own-checks-bad bad-scan-sim bad-x-check bad-clock-check bad-check-floorplan bad-views-check
+.PHONY: own-checks-bad bad-scan-sim bad-x-check bad-clock-check bad-check-floorplan bad-pin-order \
+        bad-views-check
 
 bad-scan-sim: eco
 	mkdir -p $(SELFTEST_DIR)
@@ -56,6 +59,17 @@ bad-check-floorplan: eco
 	  $(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(SELFTEST_DIR)/moved_pin.odb \
 	  CHECK_LOG_STEM=check_floorplan_bad
 
+bad-pin-order: place
+	mkdir -p $(SELFTEST_DIR)
+	FLOW_DATABASE=$(FLOW_RESULTS)/3_place.odb SWAP_PINS="mbist_bm[0] mbist_bm[1]" \
+	  SWAP_OUTPUT=$(SELFTEST_DIR)/swapped_pins.odb \
+	  openroad -threads 1 -no_init -no_splash -exit flow/swap_pins.tcl \
+	  > $(SELFTEST_DIR)/swap_pins.log 2>&1 || { tail -5 $(SELFTEST_DIR)/swap_pins.log; exit 1; }
+	$(EXPECT_FAIL) check-floorplan "north pin mbist_bm[1] is not east of mbist_bm[0]" \
+	  $(SELFTEST_DIR)/pin_order.log -- \
+	  $(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(SELFTEST_DIR)/swapped_pins.odb \
+	  CHECK_LOG_STEM=check_floorplan_pin_order_bad
+
 bad-views-check: views
 	mkdir -p $(SELFTEST_DIR)/views
 	cp $(VIEWS_DIR)/dabchick_enc_*.lib $(SELFTEST_DIR)/views/
@@ -67,7 +81,7 @@ bad-views-check: views
 
 own-checks-bad: eco
 	@missed=""; \
-	for check in scan-sim x-check clock-check check-floorplan views-check; do \
+	for check in scan-sim x-check clock-check check-floorplan pin-order views-check; do \
 	  $(MAKE) --no-print-directory -s bad-$$check || missed="$$missed $$check"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "OWN CHECKS BAD-INPUT FAIL:$$missed"; exit 1; fi; \
