@@ -4,7 +4,12 @@
 
 `timescale 1ns/1ps
 
-module dabchick_enc_tb;
+module dabchick_enc_tb #(
+  // Column lanes of the design, 2 or 4. A netlist's top has no parameter, so
+  // the bench carries its own; mk/sim.mk sets it from the RTL and checks it
+  // against the design's LANES in its RTL runs.
+  parameter int LANES = 2
+);
 
   // ==========================================================================
   // Constants
@@ -17,7 +22,7 @@ module dabchick_enc_tb;
   localparam int          HISTORY          = 8;
   localparam int          READ_SLOTS       = 16;
   localparam int          READ_LATENCY     = 8;
-  localparam int          FIRST_PASS_BOUND = 12288;
+  localparam int          FIRST_PASS_BOUND = LANES == 4 ? 12288 : 16384;
   localparam int          FLAG_LATENCY     = 16;
   localparam int          MAX_FAILURES     = 40;
   localparam longint      NEVER            = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -66,6 +71,7 @@ module dabchick_enc_tb;
   logic [9:0]  mbist_addr;
   logic        mbist_wen;
   logic        mbist_ren;
+  logic [1:0]  mbist_bm;
   logic [63:0] mbist_wdata;
   logic [63:0] mbist_rdata;
   logic        mbist_rvalid;
@@ -100,6 +106,7 @@ module dabchick_enc_tb;
     .mbist_addr      (mbist_addr),
     .mbist_wen       (mbist_wen),
     .mbist_ren       (mbist_ren),
+    .mbist_bm        (mbist_bm),
     .mbist_wdata     (mbist_wdata),
     .mbist_rdata     (mbist_rdata),
     .mbist_rvalid    (mbist_rvalid),
@@ -114,6 +121,8 @@ module dabchick_enc_tb;
   // ==========================================================================
 
   string       test_name;
+  string       probe;
+  int          first_pass_bound;
   string       case_directory;
   real         clk_period;
   longint      cycle;
@@ -308,6 +317,7 @@ module dabchick_enc_tb;
     logic [2:0]  sel;
     logic [9:0]  addr;
     logic [63:0] wdata;
+    logic [1:0]  bm;
     logic        taken;
     logic        keep;
   } access_t;
@@ -339,6 +349,11 @@ module dabchick_enc_tb;
     start = index == 0 || index == send_start_extra;
     last = (index == PIXELS - 1 && !send_drop_last) || index == send_last_extra;
     return {send_dest, last, start, slot_pixels[send_slot][index]};
+  endfunction
+
+  // Data bits that a coefficient-buffer write with mask bm stores
+  function automatic logic [63:0] half_mask(logic [1:0] bm);
+    return {{32{bm[1]}}, {32{bm[0]}}};
   endfunction
 
   function automatic int memory_words(logic [2:0] sel);
@@ -410,6 +425,7 @@ module dabchick_enc_tb;
       access.en = mbist_level;
       access.sel = draw[2:0];
       access.addr = draw[12:3];
+      access.bm = draw[14:13];
       access.wdata = {random_word(), draw};
     end
     mbist_en = access.en;
@@ -417,11 +433,18 @@ module dabchick_enc_tb;
     mbist_addr = access.addr;
     mbist_wen = access.wen;
     mbist_ren = access.ren;
+    mbist_bm = probe == "mask_pin" && access.taken && access.wen ? 2'b11 : access.bm;
     mbist_wdata = access.wdata;
 
+    // Coefficient buffers take the half-word mask, the other memories write
+    // whole words whatever it is
     if (access.taken && access.en) begin
       index = int'(access.addr) % memory_words(access.sel);
-      if (access.wen && access.sel != 3'd7)
+      if (access.wen && (access.sel <= 3'd2 || (probe == "mask_others" && access.sel != 3'd7)))
+        memory_model[access.sel][index] = (memory_model[access.sel][index] & ~half_mask(access.bm))
+                                        | ((access.sel == 3'd6 ? {32'd0, access.wdata[31:0]} : access.wdata)
+                                           & half_mask(access.bm));
+      else if (access.wen && access.sel != 3'd7)
         memory_model[access.sel][index] = access.sel == 3'd6 ? {32'd0, access.wdata[31:0]} : access.wdata;
       if (access.ren) begin
         slot = int'((cycle + 1 + READ_LATENCY) % READ_SLOTS);
@@ -600,6 +623,192 @@ module dabchick_enc_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Coefficient buffer monitor (RTL runs of mk/sim.mk only)
+  // ==========================================================================
+
+  // A shadow copy of each coefficient buffer follows the macro's pins: every
+  // write stores the bits that its A_BM mask enables, and every read must
+  // return the shadow's known bits. Column passes write half words while the
+  // coder reads the same buffer, and the test port writes with its mask, so
+  // each run that codes a tile or writes a buffer checks that the other half
+  // of every word is kept. The sign-off command builds this bench without
+  // DABCHICK_TB_INTERNAL: it does not let a bench reach inside dut, and a
+  // netlist has none of these names.
+`ifdef DABCHICK_TB_INTERNAL
+  localparam int SHADOW_NEAR = 2;
+
+  logic        pin_men   [3];
+  logic        pin_wen   [3];
+  logic        pin_ren   [3];
+  logic [9:0]  pin_addr  [3];
+  logic [63:0] pin_din   [3];
+  logic [63:0] pin_bm    [3];
+  logic [63:0] pin_dout  [3];
+  logic        pin_coder [3];
+
+`define DABCHICK_TB_COEF_PINS(k, slice) \
+  assign pin_men[k]   = dut.slice.u_coef_ram.u_macro.A_MEN; \
+  assign pin_wen[k]   = dut.slice.u_coef_ram.u_macro.A_WEN; \
+  assign pin_ren[k]   = dut.slice.u_coef_ram.u_macro.A_REN; \
+  assign pin_addr[k]  = dut.slice.u_coef_ram.u_macro.A_ADDR; \
+  assign pin_din[k]   = dut.slice.u_coef_ram.u_macro.A_DIN; \
+  assign pin_bm[k]    = dut.slice.u_coef_ram.u_macro.A_BM; \
+  assign pin_dout[k]  = dut.slice.u_coef_ram.u_macro.A_DOUT; \
+  assign pin_coder[k] = dut.slice.u_coef_port.coder_req;
+
+  `DABCHICK_TB_COEF_PINS(0, u_slice_y)
+  `DABCHICK_TB_COEF_PINS(1, u_slice_co)
+  `DABCHICK_TB_COEF_PINS(2, u_slice_cg)
+`undef DABCHICK_TB_COEF_PINS
+
+  logic [63:0] shadow          [3][1024];
+  logic [63:0] shadow_known    [3][1024];
+  bit          shadow_due      [3];
+  logic [9:0]  shadow_due_addr [3];
+  logic [63:0] shadow_expected [3];
+  logic [63:0] shadow_valid    [3];
+  bit          shadow_coder_q  [3];
+  longint      shadow_edge;
+  longint      shadow_coder_edge [3];
+  longint      shadow_half_edge  [3];
+  bit          shadow_flipped;
+  longint      count_full   [3];
+  longint      count_low    [3];
+  longint      count_high   [3];
+  longint      count_none   [3];
+  longint      count_reads  [3];
+  longint      count_coder  [3];
+  longint      count_near   [3];
+  longint      count_kept   [3];
+
+  initial begin
+    shadow_edge = 0;
+    shadow_flipped = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      for (int a = 0; a < 1024; a++)
+        shadow_known[k][a] = '0;
+      shadow_due[k] = 1'b0;
+      shadow_coder_q[k] = 1'b0;
+      shadow_coder_edge[k] = -100;
+      shadow_half_edge[k] = -100;
+      count_full[k] = 0;
+      count_low[k] = 0;
+      count_high[k] = 0;
+      count_none[k] = 0;
+      count_reads[k] = 0;
+      count_coder[k] = 0;
+      count_near[k] = 0;
+      count_kept[k] = 0;
+    end
+    #1;
+    if (dut.LANES != LANES)
+      fail($sformatf("the bench is built for %0d lanes, the design has LANES %0d", LANES, dut.LANES));
+  end
+
+  // The macro performs at the rising edge what its pins hold; a coder request
+  // granted at one edge is performed at the next
+  always @(posedge clk) begin : coef_shadow
+    logic [63:0] mask;
+    logic [63:0] stored;
+    bit          coder;
+    bit          half;
+    shadow_edge++;
+    for (int k = 0; k < 3; k++) begin
+      coder = shadow_coder_q[k];
+      shadow_coder_q[k] = pin_coder[k] === 1'b1;
+      if (coder && !(pin_men[k] === 1'b1 && pin_ren[k] === 1'b1 && pin_wen[k] === 1'b0))
+        fail($sformatf("coefficient buffer %0d: coder request not performed as a read at the next edge", k));
+      if (pin_men[k] === 1'b1 && pin_wen[k] === 1'b1) begin
+        if (pin_ren[k] !== 1'b0)
+          fail($sformatf("coefficient buffer %0d: A_WEN and A_REN both high", k));
+        mask = pin_bm[k];
+        half = 1'b0;
+        if (mask === '1) begin
+          count_full[k]++;
+        end else if (mask === 64'h0000_0000_FFFF_FFFF) begin
+          count_low[k]++;
+          half = 1'b1;
+        end else if (mask === 64'hFFFF_FFFF_0000_0000) begin
+          count_high[k]++;
+          half = 1'b1;
+        end else if (mask === '0) begin
+          count_none[k]++;
+        end else begin
+          fail($sformatf("coefficient buffer %0d: write to word %0d with A_BM %016h, neither a word, a half nor none",
+                         k, pin_addr[k], mask));
+        end
+        if (probe == "shadow_mask" && half && !shadow_flipped) begin
+          $display("probe shadow_mask: the shadow of buffer %0d takes word %0d with the other half's mask", k, pin_addr[k]);
+          mask = ~mask;
+          shadow_flipped = 1'b1;
+        end
+        stored = shadow[k][pin_addr[k]];
+        shadow[k][pin_addr[k]] = (stored & ~mask) | (pin_din[k] & mask);
+        if (half && (shadow_known[k][pin_addr[k]] & ~mask) != '0)
+          count_kept[k]++;
+        shadow_known[k][pin_addr[k]] |= mask;
+        if (half) begin
+          if (shadow_edge - shadow_coder_edge[k] <= SHADOW_NEAR)
+            count_near[k]++;
+          else
+            shadow_half_edge[k] = shadow_edge;
+        end
+      end else if (pin_men[k] === 1'b1 && pin_ren[k] === 1'b1) begin
+        count_reads[k]++;
+        shadow_due[k] = 1'b1;
+        shadow_due_addr[k] = pin_addr[k];
+        shadow_expected[k] = shadow[k][pin_addr[k]];
+        shadow_valid[k] = shadow_known[k][pin_addr[k]];
+        if (coder) begin
+          count_coder[k]++;
+          shadow_coder_edge[k] = shadow_edge;
+          if (shadow_edge - shadow_half_edge[k] <= SHADOW_NEAR) begin
+            count_near[k]++;
+            shadow_half_edge[k] = -100;
+          end
+        end
+      end
+    end
+  end
+
+  always @(negedge clk) begin : coef_shadow_read
+    for (int k = 0; k < 3; k++)
+      if (shadow_due[k]) begin
+        if (((pin_dout[k] ^ shadow_expected[k]) & shadow_valid[k]) != '0)
+          fail($sformatf("coefficient buffer %0d: word %0d reads %016h, its shadow holds %016h (known bits %016h)",
+                         k, shadow_due_addr[k], pin_dout[k], shadow_expected[k], shadow_valid[k]));
+        shadow_due[k] = 1'b0;
+      end
+  end
+
+  // Per tile with two lanes: 1,024 level-1 row words, 256 and 64 row words
+  // at levels 2 and 3, all whole, and each column strip once per half, so
+  // 2,048 + 512 + 128 half-word writes. With four lanes the column writes
+  // are whole words too.
+  function automatic void shadow_report();
+    longint tiles;
+    for (int k = 0; k < 3; k++)
+      $display("coefficient buffer %0d: writes %0d whole, %0d low half, %0d high half, %0d masked off; %0d reads, %0d by the coder; %0d half-word writes within %0d edges of a coder read, %0d over a known other half",
+               k, count_full[k], count_low[k], count_high[k], count_none[k], count_reads[k], count_coder[k],
+               count_near[k], SHADOW_NEAR, count_kept[k]);
+    if (test_name == "workload") begin
+      tiles = 4;
+      for (int k = 0; k < 3; k++) begin
+        if (count_full[k] != tiles * (LANES == 4 ? 2688 : 1344) || count_low[k] != tiles * (LANES == 4 ? 0 : 1344)
+            || count_high[k] != tiles * (LANES == 4 ? 0 : 1344) || count_none[k] != 0)
+          fail($sformatf("coefficient buffer %0d: %0d whole, %0d low and %0d high writes in %0d tiles at %0d lanes",
+                         k, count_full[k], count_low[k], count_high[k], tiles, LANES));
+        if (count_coder[k] != tiles * 1024)
+          fail($sformatf("coefficient buffer %0d: %0d coder reads in %0d tiles", k, count_coder[k], tiles));
+      end
+    end
+    for (int k = 0; k < 3; k++)
+      if (LANES == 2 && count_coder[k] > 0 && count_near[k] == 0)
+        fail($sformatf("coefficient buffer %0d: no half-word write near a coder read", k));
+  endfunction
+`endif
 
   // ==========================================================================
   // Register port checks
@@ -895,6 +1104,9 @@ module dabchick_enc_tb;
       fail($sformatf("tile %s still has words outstanding", slot_name[expect_slot]));
     $display("run %s: %0d cycles, %0d inserted words, %0d upstream words, %0d register transfers",
              test_name, cycle, inserted_words, upstream_words, transfers);
+`ifdef DABCHICK_TB_INTERNAL
+    shadow_report();
+`endif
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");
@@ -946,8 +1158,8 @@ module dabchick_enc_tb;
     $display("FIGURE first_pass_cycles %0d", worst);
     $display("FIGURE load_start_ns %0d", longint'(load_start));
     $display("FIGURE load_end_ns %0d", longint'($realtime));
-    if (worst > FIRST_PASS_BOUND)
-      fail($sformatf("first pass took %0d cycles, bound %0d", worst, FIRST_PASS_BOUND));
+    if (worst > first_pass_bound)
+      fail($sformatf("first pass took %0d cycles, bound %0d at %0d lanes", worst, first_pass_bound, LANES));
   endtask
 
   // ==========================================================================
@@ -1594,11 +1806,12 @@ module dabchick_enc_tb;
   // ==========================================================================
 
   // First-pass coding of a tile sent back to back runs from about edge 6,200
-  // to 10,400 after its start pixel, so a reset at edge 7,000 cuts it. No
-  // byte of the fill is a residual byte of a quantizer of 0.
+  // to 10,400 after its start pixel with four lanes, and from about 8,300 to
+  // 12,450 with two (the plan's schedule), so a reset at edge 7,000 or 9,000
+  // cuts it. No byte of the fill is a residual byte of a quantizer of 0.
   localparam logic [63:0] RESIDUAL_FILL   = 64'h5A5A_5A5A_5A5A_5A5A;
   localparam int          RESIDUAL_WORDS  = 512;
-  localparam int          RESIDUAL_DELAY  = 7000;
+  localparam int          RESIDUAL_DELAY  = LANES == 4 ? 7000 : 9000;
   localparam int          RESIDUAL_MARGIN = 4;
   localparam int          RESIDUAL_WINDOW = 32;
   localparam int          RESIDUAL_STEP   = 8;
@@ -1919,6 +2132,7 @@ module dabchick_enc_tb;
     access.sel = sel;
     access.addr = addr;
     access.wdata = data;
+    access.bm = 2'b11;
     access.taken = taken;
     access.keep = 1'b0;
     return access;
@@ -1928,6 +2142,48 @@ module dabchick_enc_tb;
     while (access_queue.size() > 0)
       clk_wait(1);
     clk_wait(READ_LATENCY + 4);
+  endtask
+
+  function automatic access_t masked_write(logic [2:0] sel, logic [9:0] addr, logic [63:0] data, logic [1:0] bm);
+    access_t access;
+    access = test_access(1'b1, 1'b1, sel, addr, data, 1'b1);
+    access.bm = bm;
+    return access;
+  endfunction
+
+  // Each memory takes a whole word, then writes with each mask, each read
+  // back at once. A coefficient buffer keeps the half whose mask bit is 0;
+  // the residual buffers and the FIFO write whole words whatever the mask.
+  // The second address takes its two halves from two writes back to back,
+  // and the third a write with both mask bits 0 between two reads.
+  task automatic mask_trials();
+    logic [1:0] masks [4];
+    logic [9:0] first;
+    logic [9:0] second;
+    logic [9:0] third;
+    masks = '{2'b01, 2'b10, 2'b00, 2'b11};
+    for (int sel = 0; sel < 7; sel++) begin
+      first = 10'd40 + 10'(sel);
+      second = 10'(memory_words(3'(sel)) - 3);
+      third = 10'd100;
+      access_queue.push_back(masked_write(3'(sel), first, {random_word(), random_word()}, 2'b11));
+      access_queue.push_back(test_access(1'b1, 1'b0, 3'(sel), first, 64'd0, 1'b1));
+      foreach (masks[m]) begin
+        access_queue.push_back(masked_write(3'(sel), first, {random_word(), random_word()}, masks[m]));
+        access_queue.push_back(test_access(1'b1, 1'b0, 3'(sel), first, 64'd0, 1'b1));
+      end
+      access_queue.push_back(masked_write(3'(sel), second, {random_word(), random_word()}, 2'b00));
+      access_queue.push_back(masked_write(3'(sel), second, 64'hFFFF_FFFF_0000_0000, 2'b11));
+      access_queue.push_back(masked_write(3'(sel), second, {random_word(), random_word()}, 2'b01));
+      access_queue.push_back(masked_write(3'(sel), second, {random_word(), random_word()}, 2'b10));
+      access_queue.push_back(test_access(1'b1, 1'b0, 3'(sel), second, 64'd0, 1'b1));
+      access_queue.push_back(masked_write(3'(sel), third, 64'h0123_4567_89AB_CDEF, 2'b11));
+      access_queue.push_back(test_access(1'b1, 1'b0, 3'(sel), third, 64'd0, 1'b1));
+      access_queue.push_back(masked_write(3'(sel), third, 64'hFEDC_BA98_7654_3210, 2'b00));
+      access_queue.push_back(test_access(1'b1, 1'b0, 3'(sel), third, 64'd0, 1'b1));
+    end
+    wait_accesses();
+    $display("mbist: writes with masks 01, 10 and 00 read back on every memory");
   endtask
 
   task automatic run_mbist();
@@ -1970,6 +2226,9 @@ module dabchick_enc_tb;
       end
     end
     wait_accesses();
+
+    // Half-word masks
+    mask_trials();
 
     // Reads after a pause, and spaced reads
     for (int sel = 0; sel < 7; sel++) begin
@@ -2115,8 +2374,16 @@ module dabchick_enc_tb;
       test_name = "workload";
     if (!$value$plusargs("cases=%s", case_directory))
       case_directory = "tests/cases";
+
+    // A probe puts one check on a bad input, and such a run must fail
+    if (!$value$plusargs("probe=%s", probe))
+      probe = "";
+    first_pass_bound = probe == "bound" ? 12288 : FIRST_PASS_BOUND;
+    if (LANES != 2 && LANES != 4)
+      fail($sformatf("bench parameter LANES is %0d, the design builds 2 or 4", LANES));
     watchdog_cycles = test_name == "workload" || test_name == "mbist" ? 160000 : 120000;
-    $display("run %s, clk period %0.3f ns", test_name, clk_period);
+    $display("run %s, clk period %0.3f ns, %0d lanes, first-pass bound %0d cycles%s", test_name, clk_period,
+             LANES, first_pass_bound, probe == "" ? "" : {", probe ", probe});
 
     case (test_name)
       "workload":    run_workload();
