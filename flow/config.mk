@@ -88,15 +88,15 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline frozen with the RTL. The routed standard cells take 1.258 mm2
-# and the seven macros 1.338 mm2, so 53% utilization needs a core of
-# (1.258 + 1.338) / 0.53 = 4.90 mm2. 463 rows of 3.78 um and 5,842 sites
-# of 0.48 um give a core of 2804.16 x 1750.14 um (4.908 mm2, 52.9%), and
-# margins of 21 sites and 2 rows a die of 2824.32 x 1765.26 um, aspect
-# 1.59995. Three 784.48 um macros then stand side by side with 225.36 um
-# between them.
-export DIE_AREA  = 0 0 2824.32 1765.26
-export CORE_AREA = 10.08 7.56 2814.24 1757.70
+# Outline frozen with the two-lane RTL. The routed standard cells take
+# 1.167 mm2 and the seven macros 1.338 mm2, so 53% utilization needs a
+# core of (1.167 + 1.338) / 0.53 = 4.727 mm2. 454 rows of 3.78 um and
+# 5,729 sites of 0.48 um give a core of 2749.92 x 1716.12 um (4.719 mm2,
+# 53.1%), and margins of 21 sites and 2 rows a die of 2770.08 x 1731.24 um,
+# aspect 1.60006. Three 784.48 um macros then stand side by side with
+# 198.24 um between them.
+export DIE_AREA  = 0 0 2770.08 1731.24
+export CORE_AREA = 10.08 7.56 2760.00 1723.68
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1

@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/dabchick_enc.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 CI_DATABASE     = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci signoff-function ci-x-check ci-floorplan ci-early
+.PHONY: ci signoff-function ci-x-check ci-formal ci-floorplan ci-early
 
 # Function checks of the sign-off command
 signoff-function:
@@ -23,4 +23,7 @@ ci-early: flow-ci
 # The four-state check on the RTL, and once on its bad input
 ci-x-check: x-check bad-x-check
 
-ci: model-test signoff-function ci-x-check flow-ci ci-floorplan ci-early
+# The induction proof of the row_lift feed mutant, and its two bad inputs
+ci-formal: formal formal-bad
+
+ci: model-test signoff-function ci-x-check ci-formal flow-ci ci-floorplan ci-early

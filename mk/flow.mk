@@ -25,7 +25,8 @@ FLOW_RTL       := $(wildcard rtl/*.sv) design.json
 FLOW_SDC       := $(wildcard constraints/*.sdc)
 FLOW_SYNTH_IN  := $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/synth.tcl flow/synth_keep.tcl flow/abc.script
 FLOW_FLOOR_IN  := flow/make_tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl \
-                  flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl flow/pin_place.tcl
+                  flow/macro_place.tcl flow/keepout.tcl flow/pdn.tcl flow/pin_place.tcl \
+                  flow/dabchick_enc.pins
 FLOW_PLACE_IN  := flow/sram_registers.tcl flow/global_connect.tcl
 FLOW_RESIZE_IN := flow/scan_stitch.tcl
 FLOW_CTS_IN    := flow/clock_tree.tcl flow/clock_repair.tcl

@@ -15,8 +15,12 @@
 #                       mbist_bm[1] swapped against the published order
 #   bad-views-check     timing models whose east_pix_valid delays at slow
 #                       are 10% longer
+#   bad-formal-mutant   the feed mutant of row_lift with (held_words != 2'd0)
+#                       stuck at 1, which is not equivalent
+#   bad-formal-start    row_lift started from a free input, not by the slice
+#                       control
 #
-# own-checks-bad runs all six and fails if any check passed on its bad
+# own-checks-bad runs all eight and fails if any check passed on its bad
 # input or failed without the expected line.
 
 SELFTEST_DIR := $(CURDIR)/$(BUILD)/selftest
@@ -81,7 +85,8 @@ bad-views-check: views
 
 own-checks-bad: eco
 	@missed=""; \
-	for check in scan-sim x-check clock-check check-floorplan pin-order views-check; do \
+	for check in scan-sim x-check clock-check check-floorplan pin-order views-check \
+	             formal-mutant formal-start; do \
 	  $(MAKE) --no-print-directory -s bad-$$check || missed="$$missed $$check"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "OWN CHECKS BAD-INPUT FAIL:$$missed"; exit 1; fi; \
