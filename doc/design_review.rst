@@ -11,7 +11,8 @@ Dabchick-ENC Design Review
 
 The plan was reviewed against the statement of work before design work
 started, by reading and arithmetic on concrete cases. A second review of
-the same kind followed. The table below gives each fault with its
+the same kind followed, and a third reviewed the change from four to two
+column lanes. The table below gives each fault with its
 failing case, its severity, the fix now in the specification, and the
 testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -67,6 +68,16 @@ S4     Two prefetch registers give two words in     medium    Prefetch queue of 
 S5     244 north pins above the centre macro need   medium    North pins spread over all three north      ``check-floorplan``,
        about 800 um of TopMetal1 tracks, more                 macros, supply and clock tracks reserved    routing of run r005
        than its 784 um hold                                   first                                       (0 violations)
+T0     Four lanes synthesize to 44,623 cells        medium    ``LANES`` is one parameter at the top, set  synthesis of both
+       (r010) against about 32,000 planned, while             to 2, whose count comes nearest the         lane counts (r011),
+       the sizing rule allows two                             planned size. The first-pass bound is       ``workload``
+                                                              16,384 and the outline is derived again     (``FIGURE
+                                                              (specification 11.1 and 12.1)               first_pass_cycles``)
+T1     At two lanes column passes write half        medium    Test writes carry ``mbist_bm[1:0]`` to the  ``mbist`` (each half
+       words, but test writes drive the whole                 three coefficient buffers, and the march    masked on all three
+       mask high, so a mask pin stuck at 1 passes             writes with each half masked                buffers)
+       every march and later corrupts a finished              (specification 10)
+       coefficient
 =====  ===========================================  ========  ==========================================  ======================
 
 2. Points that hold
@@ -77,4 +88,7 @@ The reviews also recomputed these points of the plan, and they hold: the
 16 bits, the longest codeword is covered by stalling the coder, a chain
 segment of about 800 um fits one cycle, the clock reaches the far corner
 within the insertion target, and 62 chain pins per side and the north
-pins fit their edges.
+pins fit their edges. At two lanes the level-2 and level-3 passes still
+fit under the 3,072 cycles of level-1 coding, a core of at least 2,375
+um holds, the 246 north pins fit the tracks over the north macros, and
+the falling-edge mask registers keep about 4 ns of hold margin.

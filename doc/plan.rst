@@ -438,9 +438,9 @@ level 1.
 ---------
 
 With two lanes, a tile's first pass completes within 16,384 ``clk``
-cycles (12,288 with four), counted from the edge that samples its start pixel at the west
-edge to the edge at which the neighbour samples the last first-pass word
-at the east edge. The bound holds when the code chain is free of other
+cycles (12,288 with four), counted from the edge that samples its start
+pixel at the west edge to the edge at which the neighbour samples the
+last first-pass word at the east edge. The bound holds when the code chain is free of other
 words and the three components together produce at most 24 code bits
 per cycle on average, which is one word per cycle. Contention or more
 code slows a tile but never loses a word.
@@ -657,29 +657,33 @@ Total                                                         1.338
 ================================  ====  ==================  ===========
 
 The plan assumed about 0.60 mm2 of standard cells, which gave a die of
-2419.2 x 1512.0 um. The full-size design needs more, so the outline was
+2419.2 x 1512.0 um. The full-size design needed more, so the outline was
 derived from the placed area and then, at RTL freeze, from the routed
-area. The routed standard cells take 1.258 mm2, so the core is
-(1.258 + 1.338) / 0.53 = 4.90 mm2. The table gives the frozen outline.
+area. At two lanes it was derived again from the routed area of run
+r011, where the standard cells take 1.167 mm2 after the ECO stage, so
+the core is (1.167 + 1.338) / 0.53 = 4.727 mm2. The table gives the
+frozen outline.
 
 =========================  ======================  =====================
 Item                       Value                   Rule
 =========================  ======================  =====================
-Die                        2824.32 x 1765.26 um    width 1.6 x height
-Core                       2804.16 x 1750.14 um    463 rows of 3.78 um
+Die                        2770.08 x 1731.24 um    width 1.6 x height
+Core                       2749.92 x 1716.12 um    454 rows of 3.78 um
 Core margin                10.08 um x, 7.56 um y   site and row grid
-Utilization                52.9%                   53%
-Gap between strip macros   225.36 um               macros flush with edges
+Utilization                53.1%                   53%
+Gap between strip macros   198.24 um               macros flush with edges
 =========================  ======================  =====================
 
-Three macros side by side need a core at least 2,375 um wide (3 x 784.48
-um plus two gaps), which the outline keeps with a wide margin.
+Three macros side by side need a core at least 2,375 um wide, that is
+3 x 784.48 = 2,353.44 um of macros and two gaps of at least 10 um for
+their 5 um halos, rounded up. The frozen core is 2,749.92 um wide, so it
+holds with 375 um to spare.
 
 12.2 Regions
 ------------
 
 The SRAMs form two strips along the long edges, with one logic band of
-about 1,220 um between them. Each slice's two memories face the band from
+about 1,188 um between them. Each slice's two memories face the band from
 above and below its own x range, so its traffic stays vertical and
 local. The regions are listed from north to south.
 
