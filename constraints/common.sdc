@@ -62,8 +62,8 @@ set_output_delay {*}$core_outside -max 4.7 [get_ports flag_*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports flag_*]
 
 # SRAM test port
-set_input_delay  {*}$core_outside -max 4.2 [get_ports {mbist_en mbist_sel* mbist_addr* mbist_wen mbist_ren mbist_wdata*}]
-set_input_delay  {*}$core_outside -min 0.0 [get_ports {mbist_en mbist_sel* mbist_addr* mbist_wen mbist_ren mbist_wdata*}]
+set_input_delay  {*}$core_outside -max 4.2 [get_ports {mbist_en mbist_sel* mbist_addr* mbist_wen mbist_ren mbist_bm* mbist_wdata*}]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports {mbist_en mbist_sel* mbist_addr* mbist_wen mbist_ren mbist_bm* mbist_wdata*}]
 set_output_delay {*}$core_outside -max 5.1 [get_ports {mbist_rdata* mbist_rvalid}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {mbist_rdata* mbist_rvalid}]
 

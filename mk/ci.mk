@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/dabchick_enc.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 CI_DATABASE     = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci signoff-function ci-x-check ci-formal ci-floorplan ci-early
+.PHONY: ci signoff-function ci-sim ci-x-check ci-formal ci-floorplan ci-early
 
 # Function checks of the sign-off command
 signoff-function:
@@ -26,4 +26,7 @@ ci-x-check: x-check bad-x-check
 # The induction proof of the row_lift feed mutant, and its two bad inputs
 ci-formal: formal formal-bad
 
-ci: model-test signoff-function ci-x-check ci-formal flow-ci ci-floorplan ci-early
+# The bench with its monitor of the coefficient buffers, and its probes
+ci-sim: sim sim-probes
+
+ci: model-test signoff-function ci-sim ci-x-check ci-formal flow-ci ci-floorplan ci-early

@@ -114,7 +114,7 @@ foreach clock {clk cfg_clk} {
 # Port registers
 # ----------------------------------------------------------------------------
 
-set inputs  [get_ports {west_* mbist_en mbist_sel* mbist_addr* mbist_wen mbist_ren mbist_wdata* reg_req reg_we reg_addr* reg_wdata*}]
+set inputs  [get_ports {west_* mbist_en mbist_sel* mbist_addr* mbist_wen mbist_ren mbist_bm* mbist_wdata* reg_req reg_we reg_addr* reg_wdata*}]
 set outputs [get_ports {east_* flag_* mbist_rdata* mbist_rvalid reg_ack reg_rdata*}]
 
 # Clock pins of the registers at the far end of one timed path from or to

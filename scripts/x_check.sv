@@ -49,6 +49,7 @@ module x_check;
   logic [9:0]  mbist_addr = '0;
   logic        mbist_wen = 1'b0;
   logic        mbist_ren = 1'b0;
+  logic [1:0]  mbist_bm = '0;
   logic [63:0] mbist_wdata = '0;
   wire  [63:0] mbist_rdata;
   wire         mbist_rvalid;
