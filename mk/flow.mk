@@ -14,6 +14,7 @@ FLOW_STAMPS  := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 # results are the flow's final ones.
 ECO_VARIANT  := $(FLOW_VARIANT)_eco
 ECO_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/dabchick_enc/$(ECO_VARIANT)
+ECO_LOGS     := $(FLOW_WORK)/logs/ihp-sg13g2/dabchick_enc/$(ECO_VARIANT)
 
 # Every stage runs on exactly FLOW_CORES threads, so repeated runs agree.
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
@@ -31,7 +32,7 @@ FLOW_PLACE_IN  := flow/sram_registers.tcl flow/global_connect.tcl
 FLOW_RESIZE_IN := flow/scan_stitch.tcl
 FLOW_CTS_IN    := flow/clock_tree.tcl flow/clock_repair.tcl
 FLOW_ROUTE_IN  := flow/global_route.tcl
-FLOW_ECO_IN    := flow/eco.tcl
+FLOW_ECO_IN    := flow/eco.tcl flow/metal_fill.tcl flow/metal_fill.py
 
 .PHONY: synth floorplan place cts route final eco flow-ci flow-report early check-floorplan \
         clock-check flow-image routed-image flow-force
@@ -130,7 +131,9 @@ $(FLOW_STAMPS)/final: $(FLOW_STAMPS)/final.sum $(FLOW_STAMPS)/route \
 
 # Slew and hold repair on the routed database, then the final report and
 # GDS of the repaired one. The synthesized netlist and the scan chain order
-# go beside it for sign-off and the shift simulation.
+# go beside it for sign-off and the shift simulation. Metal fill is added to
+# the GDS alone after extraction, so the database, netlist and parasitics
+# stay as routed.
 $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/final \
                     $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,flow-force)
 	rm -rf $(ECO_RESULTS)
@@ -142,6 +145,13 @@ $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/final \
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	FILL_DATABASE=$(ECO_RESULTS)/6_final.odb FILL_SHAPES=$(ECO_RESULTS)/6_final.fill \
+	  openroad -threads 1 -no_init -no_splash -exit flow/metal_fill.tcl \
+	  > $(ECO_LOGS)/6_fill.log 2>&1 || { tail -5 $(ECO_LOGS)/6_fill.log; exit 1; }
+	FILL_GDS=$(ECO_RESULTS)/6_final.gds FILL_SHAPES=$(ECO_RESULTS)/6_final.fill \
+	FILL_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  klayout -b -r flow/metal_fill.py \
+	  > $(ECO_LOGS)/6_fill_gds.log 2>&1 || { tail -5 $(ECO_LOGS)/6_fill_gds.log; exit 1; }
 	touch $@
 
 synth: $(FLOW_STAMPS)/synth
