@@ -42,7 +42,10 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 repair_design -slew_margin 15 -cap_margin 15 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+# Sign-off times hold at fast with the capacitance scaled by 0.88 and 5%
+# derate, which took about 0.02 ns off the ECO's own figure in r011, so
+# the ECO repairs to 0.08 ns to keep 0.05 ns at sign-off.
+repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
 check_placement -verbose
 

@@ -729,8 +729,17 @@ dict for {chain chain_info} $chains {
 # Unused tie cells
 # ----------------------------------------------------------------------------
 
+# Freed nets are taken in the order of their ids. A sort of the handles
+# follows their addresses, which move with the size of the environment,
+# and the order of removal decides which ids the resizer's cells reuse.
+set freed_by_id [dict create]
+foreach net $freed_nets {
+  dict set freed_by_id [$net getId] $net
+}
+
 set removed_ties 0
-foreach net [lsort -unique $freed_nets] {
+foreach id [lsort -integer [dict keys $freed_by_id]] {
+  set net [dict get $freed_by_id $id]
   if {[llength [$net getBTerms]]} {
     continue
   }

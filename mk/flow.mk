@@ -35,7 +35,7 @@ FLOW_ROUTE_IN  := flow/global_route.tcl
 FLOW_ECO_IN    := flow/eco.tcl flow/metal_fill.tcl flow/metal_fill.py
 
 .PHONY: synth floorplan place cts route final eco flow-ci flow-report early check-floorplan \
-        clock-check flow-image routed-image flow-force
+        clock-check flow-image routed-image flow-force stage-repeat
 
 # ----------------------------------------------------------------------------
 # Input sums
@@ -207,6 +207,12 @@ clock-check:
 	CLOCK_INSERTION_MAX=$(CLOCK_INSERTION_MAX) CLOCK_SKEW_MAX=$(CLOCK_SKEW_MAX) \
 	CLOCK_PORT_WINDOW=$(CLOCK_PORT_WINDOW) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_LOG_STEM)
+
+# The resize stage rerun at three environment sizes on this build's
+# inputs. Each rerun takes a few minutes, so make signoff leaves it out.
+stage-repeat: $(FLOW_STAMPS)/global_place
+	STAGE_PADDING="0 16 48" scripts/stage_repeat.sh $(FLOW_RESULTS) 3_4_place_resized \
+	  $(CURDIR)/$(BUILD)/stage_repeat $(FLOW_CORES)
 
 early: $(FLOW_STAMPS)/place
 	signoff run signoff/dabchick_enc.toml --early $(FLOW_RESULTS)/3_place.odb

@@ -27,7 +27,7 @@ SELFTEST_DIR := $(CURDIR)/$(BUILD)/selftest
 EXPECT_FAIL   = scripts/expect_fail.sh
 
 .PHONY: own-checks-bad bad-scan-sim bad-x-check bad-clock-check bad-check-floorplan bad-pin-order \
-        bad-views-check
+        bad-views-check bad-stage-repeat
 
 bad-scan-sim: eco
 	mkdir -p $(SELFTEST_DIR)
@@ -82,6 +82,18 @@ bad-views-check: views
 	$(EXPECT_FAIL) views-check "FAIL  east_pix_valid delay_max" $(SELFTEST_DIR)/views_check.log -- \
 	  $(MAKE) --no-print-directory views-check VIEW_CHECK_LIB_DIR=$(SELFTEST_DIR)/views \
 	  VIEWS_CHECK=$(SELFTEST_DIR)/views_check
+
+# The resize stage from a copy of the tree with the old tie-cell loop,
+# which removes cells in the order of their handles' addresses. Not part
+# of own-checks-bad, for its run time.
+bad-stage-repeat: $(FLOW_STAMPS)/global_place
+	rm -rf $(SELFTEST_DIR)/repeat_tree && mkdir -p $(SELFTEST_DIR)/repeat_tree
+	cp -r flow design.json rtl constraints scripts $(SELFTEST_DIR)/repeat_tree/
+	sed -i 's/^foreach id \[lsort -integer \[dict keys $$freed_by_id\]\] {/foreach net [lsort -unique $$freed_nets] {/; /^  set net \[dict get $$freed_by_id $$id\]/d' $(SELFTEST_DIR)/repeat_tree/flow/scan_stitch.tcl
+	! cmp -s flow/scan_stitch.tcl $(SELFTEST_DIR)/repeat_tree/flow/scan_stitch.tcl
+	cd $(SELFTEST_DIR)/repeat_tree && $(CURDIR)/$(EXPECT_FAIL) stage-repeat "STAGE REPEAT FAIL" \
+	  $(SELFTEST_DIR)/stage_repeat.log -- env STAGE_PADDING="0 16 48" \
+	  scripts/stage_repeat.sh $(FLOW_RESULTS) 3_4_place_resized $(SELFTEST_DIR)/stage_repeat $(FLOW_CORES)
 
 own-checks-bad: eco
 	@missed=""; \
