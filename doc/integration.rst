@@ -37,6 +37,35 @@ before it is enabled. Four instances pass the pixel chain and the code
 chain with four cycles each, so a word crosses a row of four in 16
 cycles.
 
+1.1 Pin order
+-------------
+
+The pin order is published in ``flow/dabchick_enc.pins``, which the
+flow's pin placement reads and the floorplan check holds the placed
+pins to. It gives every signal pin or bus its edge, layer and group,
+and lists the pins in order along each edge, west and east from the
+south up and north from west to east. The bits of a bus are listed in
+placement order, and a bus may be split by the scan pins that sit above
+their chain strips. The chain pins are on Metal3 and every north pin is
+on TopMetal1, on the free tracks between the supply straps. The table
+gives the groups of the north edge from west to east.
+
+===================  ==============================================================
+Group                Pins
+===================  ==============================================================
+test controls        ``scan_en``, ``test_mode``
+SRAM test inputs     ``mbist_en``, ``mbist_sel``, ``mbist_addr``, ``mbist_wen``,
+                     ``mbist_ren``, ``mbist_bm``, ``mbist_wdata``
+clocks and resets    ``rst_n``, ``cfg_rst_n``, ``cfg_clk``, ``clk`` (centre, two
+                     tracks clear on each side)
+register port        ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``,
+                     ``reg_ack``, ``reg_rdata``
+flags                ``flag_error``, ``flag_tile_free``
+SRAM test outputs    ``mbist_rvalid``, ``mbist_rdata``
+scan                 ``scan_in[k]`` and ``scan_out[k]`` above the strip of chain k,
+                     chain 7 beside ``clk``
+===================  ==============================================================
+
 2. Timing between instances
 ===========================
 
