@@ -27,10 +27,14 @@ fix    1797ed0   GDS             +0.158    0         +0.011    0         0      
 r008   9c21757   sign-off        met       n/a       -0.002    0         n/f    1.280        ``r008_clean_make_signoff.rst``
 r009   98adfa9   sign-off PASS   +0.329    0         +0.010    0         0      1.281        ``r009_signoff_pass.rst``
 r010   7d8cacf   sign-off PASS   +0.326    0         +0.051    0         0      1.281        ``r010_views.rst``
+r011   a47262c   ECO             +0.145    0         +0.028    0         0      1.167        ``r011_two_lanes.rst``
+r012   9b82c02   ECO             +0.303    0         +0.041    0         0      1.161        ``r012_closure.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
 
 The RTL freeze and the outline derived from ``next`` are recorded in
-``r006_rtl_freeze.rst``. Run ``r002`` was a bench run on the
+``r006_rtl_freeze.rst``, and the two-lane outline derived from r011 in
+``r011_two_lanes.rst``. Timing of r011 and r012 is the sign-off
+command's, run with ``--only timing`` on the ECO database. Run ``r002`` was a bench run on the
 synthesized RTL and has no layout figures. Runs r008 to r010 are whole
 ``make signoff`` runs from a clean checkout. In r008 the DRC deck had
 not finished (n/f) when the machine stopped, and r009 and r010 passed
