@@ -37,6 +37,11 @@ before it is enabled. Four instances pass the pixel chain and the code
 chain with four cycles each, so a word crosses a row of four in 16
 cycles.
 
+With the two column lanes built, a tile's first pass completes within
+16,384 ``clk`` cycles while the code chain is free of other words
+(specification, section 8.2). The worst tile of the bench's workload run
+took 12,505 cycles at commit b441fc1, as recorded with run r011.
+
 1.1 Pin order
 -------------
 
@@ -85,8 +90,11 @@ carry each instance's clock tree in their arcs, and the checks of a model
 are not derated, so the flat pair, which derates both trees, is the
 stricter of the two.
 
-3. Resets
-=========
+3. Resets and test
+==================
+
+3.1 Reset sequence
+------------------
 
 Both resets are synchronized inside, so ``clk`` must run while ``rst_n``
 is low and ``cfg_clk`` while ``cfg_rst_n`` is low. A core reset must last
@@ -95,6 +103,197 @@ flush during a reset held for four cycles per instance in the row while
 the westmost valid is low. An instance in core reset still passes both
 chains.
 
+The table gives the power-up sequence of a row.
+
+====  ======================================================================
+Step  Action
+====  ======================================================================
+1     Hold ``scan_en``, ``test_mode``, ``mbist_en`` and ``reg_req`` low, and
+      the westmost ``west_pix_valid`` and ``west_code_valid`` low.
+2     Run both clocks and drive ``rst_n`` and ``cfg_rst_n`` low. ``rst_n``
+      stays low for 16 ``clk`` cycles in a row of four, so that the chains
+      flush. ``cfg_rst_n`` stays low until the configuration domain is in
+      reset, which it enters at the second ``cfg_clk`` edge after the edge
+      that samples the port low.
+3     Release both resets. The configuration domain leaves reset at the
+      second ``cfg_clk`` edge after ``cfg_rst_n`` is sampled high, and the
+      datapath at the third ``clk`` edge after ``rst_n`` is sampled high.
+4     Write INSTANCE_ID, PASSES, QUANT_Y, QUANT_CO and QUANT_CG of each
+      instance, and CTRL with ENABLE at 1 last.
+5     Wait until ``flag_tile_free`` of every instance is high, then send
+      tiles.
+====  ======================================================================
+
+Every acknowledged write starts a settings copy once the instance is
+idle, and the copy takes the whole register file. ENABLE is written last
+to avoid an enabled instance taking tiles with the reset ID of 0 between
+two copies. The time from a write to its copy is bounded in the
+specification, section 2.4, and ``STATUS.PENDING`` reads 1 until the
+copy is complete.
+
+A core reset alone abandons the tile in progress, whose streams then
+lack their last words, empties the code FIFO and clears ``flag_error``.
+The register file is kept, and the instance copies it again by itself
+after the release, so ``flag_tile_free`` returns without a write. The
+tag parity starts again at 0.
+
+A configuration reset alone restores the register file to its defaults,
+ENABLE at 0 included, while the core keeps its settings and its tile. The
+next write starts a copy of the whole file, so every register must be
+written again after a configuration reset, with CTRL last.
+
+3.2 Modes
+---------
+
+Two pins select the mode, and both are static. The table gives the two
+modes that are constrained and signed off.
+
+=====  =======  =========  ===================  ==========================================
+Mode   scan_en  test_mode  clk / cfg_clk        rst_n and cfg_rst_n
+=====  =======  =========  ===================  ==========================================
+func   0        0          9.433 ns / 20 ns     asynchronous, synchronized inside
+shift  1        1          40 ns / 40 ns        held high, wired to the reset nets
+=====  =======  =========  ===================  ==========================================
+
+In mode ``func`` both pins must stay low for as long as the instance
+runs. They are set by case analysis in the constraints and are not
+timed, so they may change only under the reset described below.
+``mbist_en`` stays low as well, except during test access (3.4), because
+the instance refuses every tile while it is high. The ``scan_in`` pins
+can be tied low. They reach only the scan inputs of the first flop of
+each chain, which ignore them while ``scan_en`` is low, and they are
+timed with a 2 ns input budget. Each ``scan_out`` pin follows the last
+flop of its chain in this mode too, so it toggles while the instance
+runs.
+
+``test_mode`` takes ``rst_n`` and ``cfg_rst_n`` around the synchronizers
+straight to the reset nets. To avoid a pulse on those nets as the bypass
+switches, ``test_mode`` is changed only after both resets have been low
+for at least four cycles of each clock, when the synchronizer outputs
+are low as well. A scan test then runs as follows.
+
+1. Hold both resets low for four cycles of each clock, and raise
+   ``test_mode`` and ``scan_en``.
+2. Release both resets and hold them high while the chains shift, since
+   in this mode a low reset clears the flops with an asynchronous reset
+   directly.
+3. Shift both clocks at 40 ns. ``scan_in`` has a 10 ns input budget and
+   ``scan_out`` a 10 ns output budget on the clock of its chain.
+4. Drive both resets low, lower ``scan_en`` and ``test_mode`` after four
+   cycles of each clock, and run the sequence of 3.1.
+
+While ``scan_en`` is high, every SRAM enable is held low at the macro
+pins and every clock gate passes its clock. No capture mode, with
+``scan_en`` low and ``test_mode`` high, is constrained or simulated.
+
+3.3 Scan chains
+---------------
+
+Every register is a scan flop on one of eight chains. Chains 0 to 6 run
+on ``clk`` and chain 7 on ``cfg_clk``, and the pins ``scan_in[k]`` and
+``scan_out[k]`` of chain k sit on the north edge above its strip (1.1).
+The falling-edge flops of a chain come first and its rising-edge flops
+follow, so no lockup latch is needed. A bit shifted into chains 0 to 6 is
+taken on a falling edge, so it reaches ``scan_out`` one cycle before the
+chain length would suggest. Chain 7 has no falling-edge flop. A
+synchronizer's first stage, which samples a reset port or the other
+clock, is stitched just ahead of its second stage, so no chain ends on
+one.
+
+The table lists the chains of the working build at commit 9a759b2, whose
+chains were stitched at placement and hold 9,938 flops. Registers are
+named as in the RTL.
+
+=====  =======  =====  =======  ==================================  ==================================
+Chain  Clock    Flops  Falling  First flop, falling edge            Last flop, rising edge
+=====  =======  =====  =======  ==================================  ==================================
+0      clk      1,385  100      u_slice_y.u_resid_ram.addr_q[7]     u_slice_y.u_resid_ram.rdata[0]
+1      clk      1,385  100      u_slice_y.u_resid_ram.wdata_q[58]   u_mbist.wdata_q[43]
+2      clk      1,385  99       u_slice_y.u_resid_ram.wdata_q[59]   u_mbist.slice_wdata[190]
+3      clk      1,385  99       u_slice_co.u_resid_ram.wdata_q[28]  u_slice_co.u_resid_ram.rdata[44]
+4      clk      1,385  99       u_slice_co.u_resid_ram.wdata_q[53]  u_mbist.mbist_rdata[32]
+5      clk      1,385  99       u_slice_cg.u_resid_ram.wdata_q[20]  u_mbist.mbist_rdata[39]
+6      clk      1,384  99       u_slice_cg.u_resid_ram.wdata_q[36]  u_slice_cg.u_resid_ram.rdata[25]
+7      cfg_clk  244    0        u_cfg.reg_rdata[16], rising edge    u_cfg_rst_sync.stage2
+=====  =======  =====  =======  ==================================  ==================================
+
+The flow writes the order of every chain to ``scan_chains.txt`` beside
+its netlists, one flop a line with its chain, clock and edge, and the
+test patterns must be built from that file. It is not among the views of
+section 5. ``make scan-sim`` shifts a pattern through every chain of the
+final netlist, and capture is not simulated.
+
+3.4 SRAM test port
+------------------
+
+The port reads and writes the seven memories through their functional
+ports while the instance is idle and ``mbist_en`` is high. The table
+gives its pins. All inputs are sampled at the rising ``clk`` edge.
+
+================  ====  ======================================================
+Port              Bits  Use
+================  ====  ======================================================
+``mbist_en``      1     test access, the instance refuses tiles while it is high
+``mbist_sel``     3     memory, as listed in the specification, section 10
+``mbist_addr``    10    word address, bits above the memory's size ignored
+``mbist_wen``     1     write, also when ``mbist_ren`` is high
+``mbist_ren``     1     read
+``mbist_bm``      2     half-word write mask of the coefficient buffers
+``mbist_wdata``   64    write data, bits 31:0 for the code FIFO
+``mbist_rvalid``  1     high for one cycle with each read result
+``mbist_rdata``   64    read data while ``mbist_rvalid`` is high
+================  ====  ======================================================
+
+An access is taken at an edge that samples ``mbist_en`` and
+``mbist_wen`` or ``mbist_ren`` high, the edge that first samples
+``mbist_en`` high included. The other inputs of the access are sampled
+at the same edge. A read returns its data and ``mbist_rvalid`` after the
+eighth rising edge following the edge that took it. Accesses can be
+taken at every edge, their results come back in order, and a read after
+a write to the same address returns the written data. A write gives no
+result. Reads with ``mbist_sel`` at 7 return 0.
+
+The table shows a write and a read of the same word, taken at edges t
+and t+1.
+
+===========  =================================================  =====================================
+Edge         Inputs sampled                                     Outputs after the edge
+===========  =================================================  =====================================
+t            en 1, wen 1, ren 0, sel, addr, bm, wdata           ``mbist_rvalid`` 0
+t+1          en 1, wen 0, ren 1, sel, addr                      ``mbist_rvalid`` 0
+t+2 to t+8   en 1, wen 0, ren 0                                 ``mbist_rvalid`` 0
+t+9          en 1 or 0                                          ``mbist_rvalid`` 1, ``mbist_rdata``
+                                                                the written word
+t+10                                                            ``mbist_rvalid`` 0
+===========  =================================================  =====================================
+
+A write to a coefficient buffer (``mbist_sel`` 0 to 2) takes the mask
+``mbist_bm``. Bit 0 enables data bits 31:0 and bit 1 bits 63:32, and a
+half whose bit is 0 keeps its stored data, so a write with the mask at 0
+changes nothing. Writes to the residual buffers and the code FIFO ignore
+the mask. Column passes write half words through the same mask pins, so
+a march on a coefficient buffer must also write with each half masked
+and read both halves back, or a mask pin stuck at 1 passes the test.
+
+Accesses are dropped in the cases below, and none gives ``mbist_rvalid``.
+
+* A tile is in progress, or a start pixel is accepted in the cycle of
+  the access. The instance raises error E6.
+* The core is in reset. The first access taken after a core reset is one
+  sampled at the first edge after release edge 3.
+
+A start pixel for the instance at or after the edge that first samples
+``mbist_en`` high is refused with error E2, and ``flag_tile_free`` is low
+from the fourth edge after that edge. A test session therefore starts
+with no tile sent to the instance and ``flag_tile_free`` high, and ends
+with ``mbist_en`` low. The memories hold undefined data after the test,
+and the next tile overwrites them.
+
+The inputs take the 4.2 ns input budget of the interface description,
+with hold checked for a launch at the clock edge. The input registers
+behind ``mbist_wdata`` gave the block's worst hold path at the fast
+corner in run r012, +0.041 ns.
+
 4. Power
 ========
 
@@ -102,6 +301,40 @@ The block's supply pins are its TopMetal1 straps. The chip's TopMetal2
 grid must cross every strap, because the static drop limit of 2% per
 rail holds for the block alone and assumes feed points along each strap.
 TopMetal2 is not used inside the block.
+
+4.1 Feed points
+---------------
+
+The straps are 4 um wide, with VDD and VSS alternating at 50 um, so each
+net has a strap every 100 um. The static drop is analysed with the chip's
+TopMetal2 taken as horizontal straps, one VDD and one VSS every 200 um
+and 100 um apart, which feed each TopMetal1 strap where they cross it.
+The table gives the feed points, in um from the block's origin, as the
+sign-off configuration lists them.
+
+=====  ======================  ==============================  ===========
+Net    Straps at x             Fed at y                        Points
+=====  ======================  ==============================  ===========
+VDD    80.08 to 2,680.08,      100 to 1,700, every 200         243
+       every 100 (27 straps)   (9 a strap)
+VSS    30.08 to 2,730.08,      200 to 1,600, every 200         224
+       every 100 (28 straps)   (8 a strap)
+=====  ======================  ==============================  ===========
+
+4.2 Drop allowance
+------------------
+
+From these feed points the block's static drop was 0.095% of the supply
+on VSS in run r010, the same as in run r009, where VDD showed 0.077% and
+the VSS drop was 1.14 mV. The block is held to 2% per rail from its
+feed points, so the chip's own grid must reach every feed point with its
+own drop, and the chip's budget at the cells of the block is that drop
+plus up to 2% inside the block. A TopMetal2 grid coarser than the one
+above feeds fewer points, and the block's figure then does not hold.
+
+Runs r009 and r010 were of the four-lane design on the die of
+2824.32 x 1765.26 um. The drop of the two-lane design has not yet been
+recorded, and the power figure under it is an estimate (section 6).
 
 5. Views
 ========
@@ -131,3 +364,36 @@ figures by up to 0.06 ns at the slow corner on the database of run r009,
 and the models do not show that. The mode
 SDC files are written from the project's constraints after the routed
 tree is loaded, so their port budgets are plain numbers.
+
+6. Estimated figures
+====================
+
+Every corner has its own Liberty for the standard cells and for the
+SRAM macros, from the kit. The table gives the corners of the views and
+of sign-off.
+
+======  ==================  ==================  ===========
+Corner  Standard cells      SRAM macros         RC scale
+======  ==================  ==================  ===========
+slow    1.08 V, 125 C       1.08 V, 125 C       1.12
+typ     1.20 V, 25 C        1.20 V, 25 C        1.0
+fast    1.32 V, -40 C       1.32 V, -55 C       0.88
+======  ==================  ==================  ===========
+
+The SRAM tables of the fast corner are characterized at a lower
+temperature than those of the cells, which the kit offers no match for.
+The figures below rest on models rather than on the kit's signed-off
+data, so they are estimates.
+
+=====================  ========================================  ==========================================
+Figure or view         Basis                                     What it leaves out
+=====================  ========================================  ==========================================
+Slow and fast SPEF,    the kit's nominal extraction, scaled by   real corner extraction, which the kit does
+sign-off RC corners    1.12 and 0.88                             not provide
+Power                  activity of the bench's workload run,     glitches, since the activity has no gate
+                       from the first tile's start to the end    delays
+                       of the last stream
+Static drop            that power and the feed points of 4.1     dynamic drop, which is not analysed
+=====================  ========================================  ==========================================
+
+The limits of the timing models are given in section 5.
