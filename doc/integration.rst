@@ -116,8 +116,9 @@ Step  Action
       reset, which it enters at the second ``cfg_clk`` edge after the edge
       that samples the port low.
 3     Release both resets. The configuration domain leaves reset at the
-      second ``cfg_clk`` edge after ``cfg_rst_n`` is sampled high, and the
-      datapath at the third ``clk`` edge after ``rst_n`` is sampled high.
+      second ``cfg_clk`` edge after ``cfg_rst_n`` is sampled high. The
+      datapath leaves reset at release edge 3, counting the ``clk`` edge
+      that samples ``rst_n`` high as edge 1.
 4     Write INSTANCE_ID, PASSES, QUANT_Y, QUANT_CO and QUANT_CG of each
       instance, and CTRL with ENABLE at 1 last.
 5     Wait until ``flag_tile_free`` of every instance is high, then send
@@ -161,10 +162,10 @@ timed, so they may change only under the reset described below.
 ``mbist_en`` stays low as well, except during test access (3.4), because
 the instance refuses every tile while it is high. The ``scan_in`` pins
 can be tied low. They reach only the scan inputs of the first flop of
-each chain, which ignore them while ``scan_en`` is low, and they are
-timed with a 2 ns input budget. Each ``scan_out`` pin follows the last
-flop of its chain in this mode too, so it toggles while the instance
-runs.
+each chain, which ignore them while ``scan_en`` is low, and those of the
+``clk`` chains are timed with a 2 ns input budget. Each ``scan_out`` pin
+follows the last flop of its chain in this mode too, so it toggles while
+the instance runs.
 
 ``test_mode`` takes ``rst_n`` and ``cfg_rst_n`` around the synchronizers
 straight to the reset nets. To avoid a pulse on those nets as the bypass
@@ -200,8 +201,8 @@ synchronizer's first stage, which samples a reset port or the other
 clock, is stitched just ahead of its second stage, so no chain ends on
 one.
 
-The table lists the chains of the working build at commit 9a759b2, whose
-chains were stitched at placement and hold 9,938 flops. Registers are
+The table lists the chains of the routed working build at commit
+9a759b2, 9,938 flops in all, as its ECO results give them. Registers are
 named as in the RTL.
 
 =====  =======  =====  =======  ==================================  ==================================

@@ -44,7 +44,7 @@ been measured on the two-lane design.
 | Standard cells, after ECO | | 1.161 mm2 | r012 | `9b82c02` |
 | Utilization | 53% | 53.0% routed | r012 | `9b82c02` |
 | Cells after synthesis | about 32,000 (ceiling 64,000) | 39,538 | r011 | `a47262c` |
-| Die and aspect ratio | 1.6 | 2770.08 x 1731.24 um, 1.60006 | r011 | `9b82c02` |
+| Die and aspect ratio | 1.6 | 2770.08 x 1731.24 um, 1.60006 | r012 | `9b82c02` |
 | First pass of a tile, worst of the workload run | <= 16,384 cycles | 12,505 cycles | bench, recorded in r011 | `b441fc1` |
 | Port-register window, slow | <= 0.4 ns | open | | |
 | Static IR drop per rail | <= 2% | open | | |
