@@ -24,14 +24,22 @@ own-checks: eco
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
-# The flow rebuilds what changed up to the ECO, then the sign-off command judges the
-# result and the own checks follow, whatever its verdict, first on the
-# design and then each on its bad input (mk/selftest.mk). The hand-off
-# views are written and checked last.
+# The flow rebuilds what changed up to the ECO, then the sign-off command
+# judges the result. The hand-off views, the own checks and their bad
+# inputs run one after another beside it, whatever its verdict, and their
+# output is printed once the command has finished. The views come first,
+# because bad-views-check reads them.
+SIGNOFF_SIDE_LOG ?= $(CURDIR)/$(BUILD)/signoff/side_checks.log
+
 signoff: eco
-	@status=0; \
+	@mkdir -p $(dir $(SIGNOFF_SIDE_LOG)); status=0; \
+	( side=0; \
+	  $(MAKE) --no-print-directory views-check || side=1; \
+	  $(MAKE) --no-print-directory own-checks || side=1; \
+	  $(MAKE) --no-print-directory own-checks-bad || side=1; \
+	  exit $$side ) > $(SIGNOFF_SIDE_LOG) 2>&1 & side_pid=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-bad || status=1; \
-	$(MAKE) --no-print-directory views-check || status=1; \
+	wait $$side_pid || status=1; \
+	cat $(SIGNOFF_SIDE_LOG); \
+	grep -h "^VIEWS CHECK\|^OWN CHECKS" $(SIGNOFF_SIDE_LOG); \
 	exit $$status
