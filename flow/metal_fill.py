@@ -8,6 +8,7 @@ import sys
 import pya
 
 gds = os.environ["FILL_GDS"]
+unfilled = os.environ.get("FILL_SOURCE", gds)
 shapes = os.environ["FILL_SHAPES"]
 layer_map = os.environ["FILL_MAP"]
 
@@ -28,10 +29,10 @@ if not fill_layers:
     fail(f"{layer_map} maps no FILL layer")
 
 layout = pya.Layout()
-layout.read(gds)
+layout.read(unfilled)
 tops = layout.top_cells()
 if len(tops) != 1:
-    fail(f"{gds} has {len(tops)} top cells")
+    fail(f"{unfilled} has {len(tops)} top cells")
 top = tops[0]
 
 # The shapes go flat into the top cell, so that the GDS holds no cell that

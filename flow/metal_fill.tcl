@@ -79,11 +79,66 @@ foreach {name widths lengths fill_space metal_space edge} $rules {
 # Shapes
 # ----------------------------------------------------------------------------
 
+# density_fill does not see a pin that no wire touches, such as the unread
+# reg_wdata[30] and reg_wdata[31], and filled TopMetal1 within 0.7 um of
+# them (TM1Fil.c). Fill shapes within the metal spacing of any pin are
+# therefore left out. The pins are binned by 50 um squares so that each
+# shape is held only to the pins near it.
+set bin [expr {50 * $dbu}]
+set keepouts [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set name [[$box getTechLayer] getName]
+      set index [lsearch -exact $rules $name]
+      if {$index < 0} {
+        continue
+      }
+      set space [expr {round([lindex $rules [expr {$index + 4}]] * $dbu)}]
+      set keepout [list [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
+                        [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
+      lassign $keepout x1 y1 x2 y2
+      for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+        for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
+          dict lappend keepouts "$name $column $row" $keepout
+        }
+      }
+    }
+  }
+}
+
+proc near_pin {keepouts bin name x1 y1 x2 y2} {
+  foreach column [lsort -unique [list [expr {$x1 / $bin}] [expr {$x2 / $bin}]]] {
+    foreach row [lsort -unique [list [expr {$y1 / $bin}] [expr {$y2 / $bin}]]] {
+      if {![dict exists $keepouts "$name $column $row"]} {
+        continue
+      }
+      foreach keepout [dict get $keepouts "$name $column $row"] {
+        lassign $keepout left bottom right top
+        if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set stream [open $::env(FILL_SHAPES) w]
 puts $stream "# units $dbu"
+set written 0
+set dropped 0
 foreach shape [$block getFills] {
   set box [$shape getRect]
-  puts $stream "[[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  set name [[$shape getTechLayer] getName]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[near_pin $keepouts $bin $name {*}$corners]} {
+    incr dropped
+    continue
+  }
+  puts $stream "$name [join $corners]"
+  incr written
 }
 close $stream
-puts "FILL: [llength [$block getFills]] shapes written to $::env(FILL_SHAPES)"
+puts "FILL: $dropped shapes left out beside pins"
+puts "FILL: $written shapes written to $::env(FILL_SHAPES)"

@@ -32,9 +32,10 @@ FLOW_PLACE_IN  := flow/sram_registers.tcl flow/global_connect.tcl
 FLOW_RESIZE_IN := flow/scan_stitch.tcl
 FLOW_CTS_IN    := flow/clock_tree.tcl flow/clock_repair.tcl
 FLOW_ROUTE_IN  := flow/global_route.tcl
-FLOW_ECO_IN    := flow/eco.tcl flow/metal_fill.tcl flow/metal_fill.py
+FLOW_ECO_IN    := flow/eco.tcl
+FLOW_FILL_IN   := flow/metal_fill.tcl flow/metal_fill.py flow/activ_fill.py
 
-.PHONY: synth floorplan place cts route final eco flow-ci flow-report early check-floorplan \
+.PHONY: synth floorplan place cts route final eco fill flow-ci flow-report early check-floorplan \
         clock-check flow-image routed-image flow-force stage-repeat
 
 # ----------------------------------------------------------------------------
@@ -73,6 +74,9 @@ $(FLOW_STAMPS)/final.sum: $(FLOW_STAMPS)/route.sum flow-force
 
 $(FLOW_STAMPS)/eco.sum: $(FLOW_STAMPS)/final.sum flow-force
 	@$(call flow_sum,cat $<; sha1sum $(FLOW_ECO_IN))
+
+$(FLOW_STAMPS)/fill.sum: $(FLOW_STAMPS)/eco.sum flow-force
+	@$(call flow_sum,cat $<; sha1sum $(FLOW_FILL_IN))
 
 flow-force:
 
@@ -131,11 +135,10 @@ $(FLOW_STAMPS)/final: $(FLOW_STAMPS)/final.sum $(FLOW_STAMPS)/route \
 
 # Slew and hold repair on the routed database, then the final report and
 # GDS of the repaired one. The synthesized netlist and the scan chain order
-# go beside it for sign-off and the shift simulation. Metal fill is added to
-# the GDS alone after extraction, so the database, netlist and parasitics
-# stay as routed.
+# go beside it for sign-off and the shift simulation. The stage keeps only
+# the unfilled GDS (6_1_merged.gds), and the fill stage writes 6_final.gds.
 $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/final \
-                    $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,flow-force)
+                    $(if $(wildcard $(ECO_RESULTS)/6_1_merged.gds),,flow-force)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	ECO_RESULTS=$(ECO_RESULTS) \
@@ -145,13 +148,25 @@ $(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/eco.sum $(FLOW_STAMPS)/final \
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+	rm $(ECO_RESULTS)/6_final.gds
+	touch $@
+
+# Metal and Activ fill go into the GDS alone, after extraction, so the
+# database, netlist and parasitics stay as routed. A change to the fill
+# scripts reruns this stage only.
+$(FLOW_STAMPS)/fill: $(FLOW_STAMPS)/fill.sum $(FLOW_STAMPS)/eco \
+                     $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,flow-force)
+	rm -f $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_2_fill.gds
 	FILL_DATABASE=$(ECO_RESULTS)/6_final.odb FILL_SHAPES=$(ECO_RESULTS)/6_final.fill \
 	  openroad -threads 1 -no_init -no_splash -exit flow/metal_fill.tcl \
 	  > $(ECO_LOGS)/6_fill.log 2>&1 || { tail -5 $(ECO_LOGS)/6_fill.log; exit 1; }
-	FILL_GDS=$(ECO_RESULTS)/6_final.gds FILL_SHAPES=$(ECO_RESULTS)/6_final.fill \
-	FILL_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	FILL_SOURCE=$(ECO_RESULTS)/6_1_merged.gds FILL_GDS=$(ECO_RESULTS)/6_2_fill.gds \
+	FILL_SHAPES=$(ECO_RESULTS)/6_final.fill FILL_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  klayout -b -r flow/metal_fill.py \
 	  > $(ECO_LOGS)/6_fill_gds.log 2>&1 || { tail -5 $(ECO_LOGS)/6_fill_gds.log; exit 1; }
+	FILL_GDS=$(ECO_RESULTS)/6_2_fill.gds klayout -b -r flow/activ_fill.py \
+	  > $(ECO_LOGS)/6_fill_activ.log 2>&1 || { tail -5 $(ECO_LOGS)/6_fill_activ.log; exit 1; }
+	mv $(ECO_RESULTS)/6_2_fill.gds $(ECO_RESULTS)/6_final.gds
 	touch $@
 
 synth: $(FLOW_STAMPS)/synth
@@ -160,7 +175,10 @@ place: $(FLOW_STAMPS)/place
 cts: $(FLOW_STAMPS)/cts
 route: $(FLOW_STAMPS)/route
 final: $(FLOW_STAMPS)/final
-eco: $(FLOW_STAMPS)/eco
+fill: $(FLOW_STAMPS)/fill
+
+# Every later target reads the final GDS, so eco ends with the fill.
+eco: $(FLOW_STAMPS)/fill
 
 # ----------------------------------------------------------------------------
 # Checks

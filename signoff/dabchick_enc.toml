@@ -153,6 +153,15 @@ names  = ["reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register field lies above bit 29, so writes never store the top two data bits"
 
 # -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+
+# The GDS carries the block's metal and Activ fill, so the kit's density
+# rules run beside its DRC.
+[decks]
+density = true
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 
