@@ -221,7 +221,7 @@ Chain  Clock    Flops  Falling  First flop, falling edge            Last flop, r
 The flow writes the order of every chain to ``scan_chains.txt`` beside
 its netlists, one flop a line with its chain, clock and edge, and the
 test patterns must be built from that file. It is not among the views of
-section 5. ``make scan-sim`` shifts a pattern through every chain of the
+section 6. ``make scan-sim`` shifts a pattern through every chain of the
 final netlist, and capture is not simulated.
 
 3.4 SRAM test port
@@ -335,9 +335,113 @@ above feeds fewer points, and the block's figure then does not hold.
 
 Runs r009 and r010 were of the four-lane design on the die of
 2824.32 x 1765.26 um. The drop of the two-lane design has not yet been
-recorded, and the power figure under it is an estimate (section 6).
+recorded, and the power figure under it is an estimate (section 7).
 
-5. Views
+5. Fill and density
+===================
+
+The macro's LEF obstructs every layer up to TopMetal1, so the chip cannot
+fill inside the outline, and the block carries its own fill on Activ and
+on Metal1 to TopMetal1. The fill shapes lie flat in the top cell of the
+GDS on the kit's filler datatype (22). They are added after extraction,
+so the netlist, the parasitics and the timing models do not include
+them. The table gives the fill of each layer.
+
+=========  ======================================  ==========  ===========  =========
+Layer      Shapes                                  Spacing     To other     Die edge
+                                                   (um)        shapes (um)  (um)
+=========  ======================================  ==========  ===========  =========
+Activ      3.4 x 3.4 um squares on a 5 um pitch    1.6         0.42 to 1.5  1.1
+Metal1     2 x 5 um, then 1 um strips in the gaps  1.2         0.42         0.42
+Metal2     as Metal1                               0.6         0.42         0.42
+Metal3     as Metal1                               0.6         0.42         0.42
+Metal4     as Metal1                               1.2         0.42         0.42
+Metal5     as Metal1                               1.2         0.42         0.42
+TopMetal1  10 x 5 um, then 5 x 5 um                3.0         3.0          3.0
+=========  ======================================  ==========  ===========  =========
+
+Metal2 and Metal3 take the closer spacing because the wider one left them
+under their global minimum of 35%. Activ fill keeps 0.42 um from Activ
+(AFil.c1), 1.1 um from Cont and GatPoly (AFil.c), 1 um from TRANS and
+from either side of every NWell and nBuLay edge (AFil.e, AFil.d) and
+1.5 um from PWell:block (AFil.i), and it is never placed over a cell.
+Every filler cell of the rows carries GatPoly and tie contacts, so the
+Activ fill fits only in the margin between the rows and the die edge and
+in the halos of the SRAM macros. GatPoly is not filled, and TopMetal2 is
+left to the chip.
+
+5.1 Edge clearance
+------------------
+
+The chip may draw its own shapes up to the outline at minimum spacing,
+and an abutted instance brings its fill to the same edge. Fill therefore
+keeps from every die edge the larger of the spacing to other shapes and
+half the spacing between fill shapes, as the table shows.
+
+=============  ==============================  =========
+Layers         Clearance                       Result
+=============  ==============================  =========
+Metal1 to 5    max(MFil.c, MFil.b / 2)         0.42 um
+TopMetal1      max(TM1Fil.c, TM1Fil.b / 2)     3.0 um
+Activ          max(AFil.c, AFil.d, AFil.c1)    1.1 um
+=============  ==============================  =========
+
+The same clearance holds on all four edges, so the west and east seams of
+a row stay clean whichever instance lies beside them.
+
+5.2 Densities
+-------------
+
+The kit's density rules were run by the sign-off command's drc check on
+the filled GDS of run r013. The table gives the global densities over
+the die of 2770.08 x 1731.24 um. No 800 x 800 um window broke a local
+rule on Activ or on Metal1 to Metal5.
+
+=========  =======  ============  ======================================
+Layer      Density  Limits        Result
+=========  =======  ============  ======================================
+Activ      33.48%   35% to 55%    under AFil.g, 0.44% of it is fill
+GatPoly    25.36%   15% minimum   met without fill
+Metal1     42.70%   35% to 60%    met
+Metal2     37.44%   35% to 60%    met
+Metal3     40.15%   35% to 60%    met
+Metal4     40.94%   35% to 60%    met
+Metal5     43.70%   35% to 60%    met
+TopMetal1  44.67%   25% to 70%    met
+TopMetal2  0%       25% to 70%    under TM2.c, left to the chip
+=========  =======  ============  ======================================
+
+The chip must fill TopMetal2 over the macro between its own supply
+straps, to the kit's TopMetal2 fill rules. Activ is 1.52% of the die
+(about 72,900 um2) short of the global minimum, and the chip must make up
+that amount in its own area, since the global rule is judged over the
+whole chip and nothing can be added inside the outline.
+
+5.3 Abutted instances
+---------------------
+
+``make abutment-check`` places two instances of the filled GDS edge to
+edge and runs the kit's main and extra rules, without density and
+antenna, in a window 120 um wide across the seam. A marker within 30 um of
+the seam counts unless the two instances set apart show it as well. The
+table gives the result on the filled GDS of run r013.
+
+======================================  ==========
+Item                                    Result
+======================================  ==========
+Chain pin pairs that meet at the seam   62 of 62
+Markers in the window                   6,319
+Outside the 30 um band                  6,207
+Also in the instances set apart         112
+From the seam                           0
+Run time on one thread                  946 s
+======================================  ==========
+
+The 112 markers that the instances set apart share are the kit's
+off-grid check on the Metal1 pins of the SRAM macros beside the east and
+west edges.
+
+6. Views
 ========
 
 ``make views`` writes the views below into ``build/views`` from the final
@@ -366,7 +470,7 @@ and the models do not show that. The mode
 SDC files are written from the project's constraints after the routed
 tree is loaded, so their port budgets are plain numbers.
 
-6. Estimated figures
+7. Estimated figures
 ====================
 
 Every corner has its own Liberty for the standard cells and for the
@@ -397,4 +501,4 @@ Power                  activity of the bench's workload run,     glitches, since
 Static drop            that power and the feed points of 4.1     dynamic drop, which is not analysed
 =====================  ========================================  ==========================================
 
-The limits of the timing models are given in section 5.
+The limits of the timing models are given in section 6.

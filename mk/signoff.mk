@@ -21,6 +21,7 @@ own-checks: eco
 	$(MAKE) --no-print-directory check-floorplan \
 	  CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory formal || failed="$$failed formal"; \
+	$(MAKE) --no-print-directory abutment-check || failed="$$failed abutment-check"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 

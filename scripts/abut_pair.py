@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import concurrent.futures
 import math
 import os
 import re
@@ -80,7 +81,7 @@ def find_pins(layout, macro):
             other = layout.get_info(index)
             if other.layer != info.layer or other.datatype in (DRAWING, info.datatype):
                 continue
-            for shape in macro.shapes(index).each():
+            for shape in macro.shapes(index).each_touching(db.Box(point, point)):
                 if not shape.is_text() and shape.polygon is not None and shape.polygon.inside(point):
                     found.insert(shape.polygon)
                     purposes.add((other.layer, other.datatype, info.datatype))
@@ -287,9 +288,20 @@ def main():
 
     # Kit DRC, flat, so that every marker has its place in the window. In
     # deep mode the report holds one example placement of each cell only.
+    # The two windows run side by side when there are threads for both,
+    # because the kit's extra rules run as one part however many parts are
+    # asked for, and they take most of the time.
     extra = arguments.rules == "extra"
-    pair_report = run_drc(pair_gds, pair_top, arguments.out / "drc_pair", arguments.cores, extra, arguments.minutes)
-    lone_report = run_drc(lone_gds, lone_top, arguments.out / "drc_lone", arguments.cores, extra, arguments.minutes)
+    workers = 2 if arguments.cores >= 2 else 1
+    lone_parts = arguments.cores // workers
+    pair_parts = arguments.cores - lone_parts * (workers - 1)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        pair_run = pool.submit(run_drc, pair_gds, pair_top, arguments.out / "drc_pair", pair_parts, extra,
+                               arguments.minutes)
+        lone_run = pool.submit(run_drc, lone_gds, lone_top, arguments.out / "drc_lone", lone_parts, extra,
+                               arguments.minutes)
+        pair_report = pair_run.result()
+        lone_report = lone_run.result()
     print(f"Kit DRC: {'main and extra' if extra else 'main'} rules, no density or antenna, "
           f"{arguments.cores} threads")
 
