@@ -83,12 +83,43 @@ with the clock arrival of each instance taken from the chip's tree.
 The port registers of one instance lie within a 0.4 ns window of
 clock arrival, which the chip's clock skew between neighbours adds to.
 
-``make views-check`` times such a pair with equal clock arrival at both
-instances, the block's own clock margins (0.28 ns setup and 0.05 ns hold
-uncertainty, 5% derates) and 10 fF on the outer east pins. The models
-carry each instance's clock tree in their arcs, and the checks of a model
-are not derated, so the flat pair, which derates both trees, is the
-stricter of the two.
+``make views-check`` times such a pair with the timing models and flat,
+with sg13g2_buf_4 driving every input of the pair, the block's own clock
+margins (0.28 ns setup and 0.05 ns hold uncertainty, 5% derates) and
+10 fF on the outer east pins. The flat pair is the final netlist of each
+instance with its SPEF, and the two instances' port wires joined where
+their pins meet. The models carry each instance's clock tree in their
+arcs, and the checks of a model are not derated, so the flat pair, which
+derates both trees, is the stricter of the two.
+
+2.1 Clock skew between neighbours
+---------------------------------
+
+The chains' slack with equal clock arrival at both ``clk`` pins is the
+skew between neighbours that they tolerate: a later clock at the east
+instance takes it from hold at the fast corner, a later clock at the west
+instance from setup at the slow corner. ``make views-check`` then times
+the pair with each instance's clock in turn later by ``VIEW_PAIR_SKEW``,
+0.28 ns. The table gives the worst chain, the pixel chain in each row, on
+the main build of commit 9a759b2 (two lanes).
+
+==========================================  ==========  ==========
+Worst chain slack                           Models      Flat
+==========================================  ==========  ==========
+Hold at fast, equal arrival                 +0.335 ns   +0.290 ns
+Setup at slow, equal arrival                +5.955 ns   +5.814 ns
+Hold at fast, east clock 0.28 ns later      +0.055 ns   +0.010 ns
+Setup at slow, west clock 0.28 ns later     +5.675 ns   +5.534 ns
+==========================================  ==========  ==========
+
+The chip may therefore let the ``clk`` pins of two neighbours differ by up
+to 0.28 ns either way, with the block's margins kept; a later clock at
+the east instance is the side that binds. With the models the pair shows
+45 ps more hold slack and 141 ps more setup slack than flat. Timed without
+derates the two agree within 7 ps in hold and 20 ps in setup, so the
+difference is the derate of each instance's own clock tree, which the
+checks of a model do not carry. A chip that times its neighbours with the
+models should keep 0.05 ns of the allowed skew for it.
 
 3. Resets and test
 ==================
