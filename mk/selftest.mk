@@ -76,7 +76,8 @@ bad-pin-order: place
 	  $(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(SELFTEST_DIR)/swapped_pins.odb \
 	  CHECK_LOG_STEM=check_floorplan_pin_order_bad
 
-bad-views-check: views
+bad-views-check:
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) views $(VIEW_BETWEEN)
 	mkdir -p $(SELFTEST_DIR)/views
 	cp $(VIEWS_DIR)/dabchick_enc_*.lib $(SELFTEST_DIR)/views/
 	$(PYTHON) scripts/skew_model.py $(VIEWS_DIR)/dabchick_enc_slow.lib \

@@ -8,6 +8,12 @@ import re
 import sys
 
 
+def scale_values(match, scale):
+    rows = re.findall(r'"([^"]*)"', match.group(2))
+    scaled = ['"' + ", ".join(f"{float(value) * scale:.4f}" for value in row.split(",")) + '"' for row in rows]
+    return match.group(1) + ", \\\n".join(scaled) + ");"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scale the delay tables of one output pin of a Liberty file.")
     parser.add_argument("input")
@@ -21,12 +27,11 @@ def main():
     if start < 0:
         print(f"skew_model: no pin {arguments.pin} in {arguments.input}", file=sys.stderr)
         return 1
-    end = text.find("\n    pin(", start + 1)
-    end = len(text) if end < 0 else end
+    end = re.compile(r"\n\s*(pin|bus)\(").search(text, start + 1)
+    end = len(text) if end is None else end.start()
     block = text[start:end]
-    block, count = re.subn(r'(cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)"',
-                           lambda m: m.group(1) + ",".join(f"{float(v) * arguments.scale:.5f}"
-                                                           for v in m.group(2).split(",")) + '"', block)
+    block, count = re.subn(r'(cell_(?:rise|fall)\(\w+\) \{[^}]*?values\()([^)]*)\);',
+                           lambda match: scale_values(match, arguments.scale), block, flags=re.S)
     if not count:
         print(f"skew_model: pin {arguments.pin} has no delay table", file=sys.stderr)
         return 1
