@@ -29,12 +29,15 @@ r009   98adfa9   sign-off PASS   +0.329    0         +0.010    0         0      
 r010   7d8cacf   sign-off PASS   +0.326    0         +0.051    0         0      1.281        ``r010_views.rst``
 r011   a47262c   ECO             +0.145    0         +0.028    0         0      1.167        ``r011_two_lanes.rst``
 r012   9b82c02   ECO             +0.303    0         +0.041    0         0      1.161        ``r012_closure.rst``
+r013   9a759b2   ECO, fill       +0.342    0         +0.071    0         0      1.161        ``r013_working_build.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
 
 The RTL freeze and the outline derived from ``next`` are recorded in
 ``r006_rtl_freeze.rst``, and the two-lane outline derived from r011 in
-``r011_two_lanes.rst``. Timing of r011 and r012 is the sign-off
-command's, run with ``--only timing`` on the ECO database. Run ``r002`` was a bench run on the
+``r011_two_lanes.rst``. Timing of r011 to r013 is the sign-off
+command's, run with ``--only timing`` on the ECO database. The DRC count
+of r013 is the ECO router's, and the sign-off command's DRC with the
+density rules is in its record. Run ``r002`` was a bench run on the
 synthesized RTL and has no layout figures. Runs r008 to r010 are whole
 ``make signoff`` runs from a clean checkout. In r008 the DRC deck had
 not finished (n/f) when the machine stopped, and r009 and r010 passed
