@@ -492,14 +492,53 @@ File                            Contents
 The kit's extraction rules are nominal only, so the slow and fast SPEF
 files scale the nominal resistance and capacitance by 1.12 and 0.88. The
 models are written from the clocks alone: no port budget, driving cell,
-load, uncertainty or derate is in them. Their output delays are tables
-over load. Their setup and hold times are single values for an input
-transition of zero, which is where ``make views-check`` compares them
-with the flat timing. An input transition of 0.1 ns moved the flat
-figures by up to 0.06 ns at the slow corner on the database of run r009,
-and the models do not show that. The mode
-SDC files are written from the project's constraints after the routed
-tree is loaded, so their port budgets are plain numbers.
+load, uncertainty or derate is in them. Each corner's model is written
+and timed in a session that loads that corner's libraries alone, since
+with several loaded every model got the slow clock-to-output. The fast
+model's ``east_pix_valid`` leaves 1.02 ns after ``clk`` (driven by
+sg13g2_buf_4, 10 fF), the slow one's 2.54 ns.
+
+Every setup and hold time is a table over the transition at its clock pin
+and at the input, and every output's delay and transition a table over
+the clock pin's transition and the load. An input's index holds zero, the
+transitions that sg13g2_buf_4 gives at the pin, at a west pin also those
+that the neighbour's east output gives, and the largest transition that
+the loads of the pin accept within their Liberty limits, which is the
+pin's ``max_transition`` (2.1 to 2.5 ns). The clocks' indexes are made the
+same way. A load index holds 1, 10 and 50 fF and the loads of
+write_timing_model's own index, up to 1.2 pF (2.4 pF behind the larger
+output drivers). Points evenly spaced on a log scale fill every gap wider
+than a ratio of 1.35 between transitions, from 0.1 ns up, and of 1.7
+between loads. write_timing_model gives single values only, so
+``scripts/model_tables.py`` fills the tables from the flat extracted
+timing along two lines of each table: every clock point with the pin at
+its first point, and every pin point with the clock at its first point.
+An entry off the lines is the sum of the two lines' changes, since the
+clock's transition moves only the first stage of the clock tree; on full
+grids of the database named below, the sum and the flat figure differed by
+0.1 ps at most. An output has a single arc, so its shortest and longest
+delays share one table, which holds the longest. Every output comes from
+a register, and the two differed by 0.4 ps at most.
+
+``make views-check`` times each model at its index points and at the
+midpoint of every interval of its indexes, and holds it to the flat
+timing within 3%, or within 5 ps where that is more. The floor serves
+figures under 0.167 ns, such as hold times that change sign along a
+table, where 3% would ask for less than the reading of any table gives;
+5 ps is a tenth of the block's 0.05 ns hold uncertainty. At the index
+points the models give the flat figures they were filled from. Between
+them, on the main build of commit 9a759b2 (two lanes), setup and hold were
+within 4.2 ps of flat at every corner, and delays used at most 93% of
+their allowance (31 ps of ``reg_rdata[23]`` at 0.96 pF, fast). Output
+transitions between index points are reported but not judged: the flat
+transition at a port bends, or jumps by up to 13 ps at slow, where the
+output driver's load crosses a point of the driver's own Liberty table,
+which a table read by interpolation cannot follow. Of 5,468 such figures
+a corner, 34 (slow), 33 (typ) and 17 (fast) missed the allowance, by up
+to 37 ps (``mbist_rdata[7]`` falling at 0.96 pF, fast: 0.603 ns against
+0.566 ns flat). The mode SDC files are written from the project's
+constraints after the routed tree is loaded, so their port budgets are
+plain numbers.
 
 7. Estimated figures
 ====================
