@@ -100,8 +100,8 @@ skew between neighbours that they tolerate: a later clock at the east
 instance takes it from hold at the fast corner, a later clock at the west
 instance from setup at the slow corner. ``make views-check`` then times
 the pair with each instance's clock in turn later by ``VIEW_PAIR_SKEW``,
-0.28 ns. The table gives the worst chain, the pixel chain in each row, on
-the main build of commit 9a759b2 (two lanes).
+0.28 ns. The table gives the worst chain, the pixel chain in each row,
+from run r014 (commit 707b6b4), whose figures equal those of run r013.
 
 ==========================================  ==========  ==========
 Worst chain slack                           Models      Flat
@@ -232,8 +232,8 @@ synchronizer's first stage, which samples a reset port or the other
 clock, is stitched just ahead of its second stage, so no chain ends on
 one.
 
-The table lists the chains of the routed working build at commit
-9a759b2, 9,938 flops in all, as its ECO results give them. Registers are
+The table lists the chains of run r014 (commit 707b6b4), 9,938 flops in
+all, as its ECO results give them. Registers are
 named as in the RTL.
 
 =====  =======  =====  =======  ==================================  ==================================
@@ -356,17 +356,15 @@ VSS    30.08 to 2,730.08,      200 to 1,600, every 200         224
 4.2 Drop allowance
 ------------------
 
-From these feed points the block's static drop was 0.095% of the supply
-on VSS in run r010, the same as in run r009, where VDD showed 0.077% and
-the VSS drop was 1.14 mV. The block is held to 2% per rail from its
+From these feed points the block's static drop in run r014 was 0.079%
+of the supply on VDD (0.948 mV) and 0.066% on VSS (0.795 mV). The block is held to 2% per rail from its
 feed points, so the chip's own grid must reach every feed point with its
 own drop, and the chip's budget at the cells of the block is that drop
 plus up to 2% inside the block. A TopMetal2 grid coarser than the one
 above feeds fewer points, and the block's figure then does not hold.
 
-Runs r009 and r010 were of the four-lane design on the die of
-2824.32 x 1765.26 um. The drop of the two-lane design has not yet been
-recorded, and the power figure under it is an estimate (section 7).
+The drop rests on the workload run's power of 66.74 mW at the typical
+corner, which is an estimate (section 7).
 
 5. Fill and density
 ===================

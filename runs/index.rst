@@ -30,6 +30,7 @@ r010   7d8cacf   sign-off PASS   +0.326    0         +0.051    0         0      
 r011   a47262c   ECO             +0.145    0         +0.028    0         0      1.167        ``r011_two_lanes.rst``
 r012   9b82c02   ECO             +0.303    0         +0.041    0         0      1.161        ``r012_closure.rst``
 r013   9a759b2   ECO, fill       +0.342    0         +0.071    0         0      1.161        ``r013_working_build.rst``
+r014   707b6b4   sign-off OPEN   +0.342    0         +0.071    0         2      1.161        ``r014_clean_signoff.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
 
 The RTL freeze and the outline derived from ``next`` are recorded in
@@ -39,7 +40,10 @@ command's, run with ``--only timing`` on the ECO database. The DRC count
 of r013 is the ECO router's, and the sign-off command's DRC with the
 density rules is in its record. Run ``r002`` was a bench run on the
 synthesized RTL and has no layout figures. Runs r008 to r010 are whole
-``make signoff`` runs from a clean checkout. In r008 the DRC deck had
-not finished (n/f) when the machine stopped, and r009 and r010 passed
-every check. ``runs/signoff.csv`` holds the figures that the sign-off
-command wrote in r010 (``make signoff SIGNOFF_ARGS=--record``).
+``make signoff`` runs from a clean checkout, and so is r014, whose
+clone built its flow stages at an earlier commit with the same stage
+inputs. In r008 the DRC deck had not finished (n/f) when the machine
+stopped, and r009 and r010 passed every check. The DRC count of r014 is
+the two global density rules that stand open. ``runs/signoff.csv``
+holds the figures that the sign-off command wrote in r014
+(``make signoff SIGNOFF_ARGS=--record``).

@@ -18,101 +18,109 @@ completes within 16,384 cycles.
 
 <img src="runs/layout.png" alt="Placed layout" width="640">
 
-Slices in orange (Y), yellow (Co) and purple (Cg), shared units in blue,
-SRAM pin registers in red, macros dark. The picture is still the placed
-database of run r010, the four-lane design on its larger outline, and
-will be drawn again from the first complete two-lane run.
+The placed database of run r014 (commit 707b6b4). Slices in orange (Y),
+yellow (Co) and purple (Cg), shared units in blue, SRAM pin registers in
+red, macros dark. The routed layout is in `runs/routed.png`.
 
 ## Targets and results
 
-Each figure names the run that measured it and the commit it ran on.
-Runs r011 and r012 took the two-lane design to the ECO stage, and the
-sign-off command timed r012 with `--only timing`
-(`runs/r012_closure.rst`). The outline was derived from r011 and frozen
-at `9b82c02` (`runs/r011_two_lanes.rst`). Rows marked open have not yet
-been measured on the two-lane design.
+Each figure comes from run r014, a `make signoff SIGNOFF_ARGS=--record`
+on a clean clone of commit 707b6b4 (`runs/r014_clean_signoff.rst`),
+unless the row names another run. The sign-off command's verdict is
+`SIGNOFF OPEN`: every check passes except two global density rules of
+the kit's deck, which stand in `signoff/pending`. The macro is therefore
+not signed off.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Setup at slow, func | 9.433 ns, slack >= 0 | +0.303 ns | r012 | `9b82c02` |
-| Setup at slow, shift | 40 ns, slack >= 0 | +1.618 ns | r012 | `9b82c02` |
-| Hold at fast | slack >= 0 | +0.041 ns | r012 | `9b82c02` |
-| Constrained ports and endpoints | pass | pass | r012 | `9b82c02` |
-| Clock insertion, slow | <= 2.7 ns | 2.130 ns | r012 | `9b82c02` |
-| Clock skew, slow | <= 0.6 ns | 0.402 ns | r012 | `9b82c02` |
-| Global route overflow, routing violations | 0 | 0, 0 | r012 | `9b82c02` |
-| Standard cells, after ECO | | 1.161 mm2 | r012 | `9b82c02` |
-| Utilization | 53% | 53.0% routed | r012 | `9b82c02` |
-| Cells after synthesis | about 32,000 (ceiling 64,000) | 39,538 | r011 | `a47262c` |
-| Die and aspect ratio | 1.6 | 2770.08 x 1731.24 um, 1.60006 | r012 | `9b82c02` |
-| First pass of a tile, worst of the workload run | <= 16,384 cycles | 12,505 cycles | bench, recorded in r011 | `b441fc1` |
-| Port-register window, slow | <= 0.4 ns | open | | |
-| Static IR drop per rail | <= 2% | open | | |
-| Power, workload run (estimate) | | open | | |
-| Slew, capacitance, fanout | Liberty limits | open | | |
-| DRC, kit deck with extra rules and density | 0 | open | | |
-| LVS, equivalence, RTL match, gate-level bench | pass | open | | |
-| Mutants, all / control | sign-off command's | open | | |
-| Coverage, lines / branches | sign-off command's | open | | |
-| Timing models against extracted timing | `make views-check` | open | | |
-| Two abutted instances, setup at slow / hold at fast | slack >= 0 | open | | |
+| Setup at slow, func | 9.433 ns, slack >= 0 | +0.342 ns | r014 | `707b6b4` |
+| Setup at slow, shift | 40 ns, slack >= 0 | +1.664 ns | r014 | `707b6b4` |
+| Hold at fast, both modes | slack >= 0 | +0.071 ns | r014 | `707b6b4` |
+| Constrained ports and endpoints, exceptions | pass | pass | r014 | `707b6b4` |
+| Clock insertion, slow | <= 2.7 ns | 2.087 ns | r014 | `707b6b4` |
+| Clock skew, slow | <= 0.6 ns | 0.410 ns | r014 | `707b6b4` |
+| Port-register window, slow | <= 0.4 ns | 0.144 ns | r014 | `707b6b4` |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over | r014 | `707b6b4` |
+| Global route overflow, routing violations | 0 | 0, 0 | r014 | `707b6b4` |
+| Static IR drop, VDD / VSS | <= 2% | 0.079% / 0.066% | r014 | `707b6b4` |
+| Power, workload run (estimate) | | 66.74 mW | r014 | `707b6b4` |
+| Cells after synthesis | about 32,000 (ceiling 64,000) | 39,531 | r014 | `707b6b4` |
+| Standard cells after ECO | | 57,722, 1.161 mm2 | r014 | `707b6b4` |
+| Utilization | 53% | 53.0% | r014 | `707b6b4` |
+| Die and aspect ratio | 1.6 | 2770.08 x 1731.24 um, 1.60006 | r014 | `707b6b4` |
+| First pass of a tile, worst of the workload run | <= 16,384 cycles | 12,505 cycles | r014 | `707b6b4` |
+| DRC, kit deck with extra rules | 0 | 0 | r014 | `707b6b4` |
+| Density, kit deck | global and window rules | Activ 33.48% (min 35%), TopMetal2 0% (min 25%), open | r014 | `707b6b4` |
+| LVS, equivalence, RTL match, gate-level bench | pass | pass | r014 | `707b6b4` |
+| Mutants, all / control | 85% / 70% | 100% / 95% | r014 | `707b6b4` |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | r014 | `707b6b4` |
+| Own checks and their bad inputs | pass | pass | r014 | `707b6b4` |
+| Timing models against flat extracted timing | 3% or 5 ps | pass, three corners | r014 | `707b6b4` |
+| Two abutted instances, setup at slow / hold at fast | slack >= 0 | +5.534 / +0.010 ns flat, with 0.28 ns of neighbour skew | r014 | `707b6b4` |
+| Seam DRC of two abutted instances | 0 markers from the seam | 0 | r014 | `707b6b4` |
 
 The sign-off command's min and max RC corners are the kit's nominal
 extraction scaled by 0.88 and 1.12, so the fast and slow wire figures
-are estimates. `runs/signoff.csv` still holds the figures that run r010
-recorded for the four-lane design.
+are estimates. `runs/signoff.csv` holds the figures recorded by r014.
 
 ## Status
 
 Closed:
 
-- The specification, interface and review table at two lanes (`doc/`),
-  with the 16,384-cycle bound and the test port's half-word mask.
-- The RTL at `LANES` = 2, frozen again at `9b82c02` with the outline
-  derived from run r011.
+- The two-lane design (`LANES` = 2, the count nearest the planned size),
+  frozen at `9b82c02` with the outline derived from run r011, and its
+  specification, interface and review table (`doc/`).
+- Timing closure on that outline, with every margin of run r010 kept
+  (runs r013 and r014).
 - The self-checking bench at two lanes, with its coefficient-buffer
   monitor and its probes, the Python model and cases, and the mutant
   draw and coverage in CI.
-- The control mutant that lived in runs r009 and r010
-  (`rtl/row_lift.sv:166`) is proved equivalent by induction
-  (`make formal`, in CI and in the own checks).
+- The control mutant that lives (`rtl/row_lift.sv:166`) is proved
+  equivalent by induction (`make formal`).
 - The published pin order (`flow/dabchick_enc.pins`), placed from and
   checked against.
-- Metal fill by the kit's fill rules in the final GDS.
-- The difference between runs r009 and r010 is explained. The resize
-  stage removed freed tie nets in the order of their handles, which
-  follows the size of the environment. It now removes them in id order,
-  and `make stage-repeat` reruns the stage at several environment sizes.
+- Metal and Activ fill in a fill stage of its own, with the kit's density
+  rules run by the sign-off command.
+- The resize stage is repeatable (`make stage-repeat` passes, and
+  `make bad-stage-repeat` fails on the old tie-net order), and a clean
+  clone builds the same database byte for byte (runs r013 and r014).
+- Timing models with tables over input transition and load, checked
+  against flat timing at every index point and between them at three
+  corners, and two abutted instances timed with the models and flat,
+  with a tolerated neighbour skew of 0.28 ns (integration notes,
+  section 2.1).
 - `make abutment-check` places two instances of the final GDS edge to
-  edge and runs the kit's DRC across the seam.
-- `signoff/pending` is empty.
+  edge and runs the kit's DRC across the seam, in the own checks.
+- The integration notes: pin order, timing between instances, resets
+  and test, the SRAM test port, scan chains, power feed, fill and
+  density, views and estimates.
 
 Open:
 
-- No whole `make signoff` has run on the two-lane design. DRC, LVS,
-  static drop, power, the gate-level bench, equivalence, the own checks,
-  the views check and the abutment check were last run on the four-lane
-  design (r010).
-- The ECO hold margin of 0.08 ns and the id-order tie removal
-  (`d119995`) came after run r012 and are not yet confirmed by a run.
-- The worst setup path of r012 (+0.303 ns) runs from `coder_write` in the
-  Co slice to the residual buffer's data registers. That select fans out
-  to 64 data bits along 770 um of the macro edge in half a period, and
-  it was left unchanged.
-- The worst hold path of r012 (+0.041 ns at fast) is the test port's
-  input registers behind `mbist_wdata`, whose budget allows 0 ns of input
-  delay.
-- The kit's density rules have not been run in a recorded run.
+- Activ global density is 33.48% against the kit's minimum of 35%
+  (`signoff/pending`). The filler cells leave no room for Activ fill in
+  the rows. Decap cells placed before detailed routing would close it,
+  and that route-stage change has not been tried. Until then the chip
+  must make up 1.52% of the die area in Activ (integration notes,
+  section 5.2).
+- TopMetal2 density is 0% against 25%. The layer belongs to the chip,
+  which must fill it over the macro. The row is marked as a fault of the
+  sign-off command's judgement of a block (`tool:`).
+- Because of those two rows the verdict is `SIGNOFF OPEN`, and release
+  1.0 is not declared. `doc/release.rst` describes the candidate.
+- The worst setup path (+0.342 ns) runs from `coder_write` in the Co
+  slice to the residual buffer's data registers, a select that fans out
+  to 64 data bits along 770 um of the macro edge in half a period.
+- The timing models read 45 ps more hold slack and 141 ps more setup
+  slack than flat timing of the pair, because a model's checks carry no
+  derate of the instance's own clock tree. Output transitions are not
+  judged between index points, where the flat value follows the
+  driver's own Liberty table.
 - The slow and fast SPEF files and sign-off's RC corners scale the kit's
   nominal extraction by 1.12 and 0.88, and power uses the activity of a
   simulation without gate delays, so these figures are estimates.
 - The fast corner takes the SRAM Liberty at -55 C with the standard
   cells at -40 C.
-- The timing models of runs r009 and r010 gave setup and hold as single
-  values at an input transition of zero, and on the database of r009 a
-  0.1 ns input transition moved the flat figures by up to 0.06 ns at
-  slow. The current limits of the models are in the integration notes,
-  section 5.
 - The equivalence and RTL checks compare with `scan_en` and `test_mode`
   low. `make scan-sim` shifts a pattern through every chain of the final
   netlist, and scan capture is neither simulated nor constrained.
@@ -120,7 +128,9 @@ Open:
   are not covered by a bench run (review item R7).
 - The chain order (`scan_chains.txt`) is written beside the flow's
   netlists and is not among the hand-off views.
-- The layout pictures are those of run r010.
+- The power-up and test-mode sequences of the integration notes are
+  derived from the specification and the RTL, and the bench has not run
+  those exact sequences.
 
 ## Use
 
@@ -146,23 +156,24 @@ floorplan and early sign-off checks.
 | `make place`          | global and detailed placement                            |
 | `make check-floorplan`| holds the placed design to the floorplan targets and the pin order |
 | `make early`          | `signoff run --early` on the placed database             |
-| `make cts`, `route`, `final` | clock tree, routing, fill and GDS                 |
-| `make eco`            | last slew, fanout and hold repairs on the routed database, GDS |
+| `make cts`, `route`, `final` | clock tree, routing, filler cells and GDS         |
+| `make eco`            | last slew, fanout and hold repairs on the routed database, then Activ and metal fill in the GDS |
 | `make stage-repeat`   | reruns the resize stage at several environment sizes     |
-| `make own-checks`     | scan shift, four-state, clock, floorplan and formal checks on the final design |
+| `make own-checks`     | scan shift, four-state, clock, floorplan, formal and abutment checks on the final design |
 | `make own-checks-bad` | runs each own check on a bad input, which it must fail   |
 | `make flow-image`, `routed-image` | placed and routed pictures                   |
 | `make views`          | writes the hand-off views into `build/views`             |
 | `make views-check`    | models against flat timing, and an abutted pair          |
 | `make abutment-check` | two instances of the final GDS edge to edge, DRC across the seam |
-| `make signoff`        | rebuilds what changed to GDS, runs `signoff`, the own checks, their bad inputs and the views check |
+| `make signoff`        | rebuilds what changed to GDS, runs `signoff` and beside it the views check, the own checks and their bad inputs |
 
 Each stage saves its database and restarts only when the content of its
 inputs changes. `make signoff SIGNOFF_ARGS=--record` also writes the
 run's figures to `runs/signoff.csv`, which the sign-off command compares
-on later runs. From a clean checkout, run r009 took about 40 minutes
-to the GDS, and the kit's DRC deck took 63 minutes of the sign-off
-command's run in r010.
+on later runs. The views, the own checks and their bad inputs run
+beside the sign-off command. In run r014 the flow took 66 minutes to
+the filled GDS on six threads while other runs shared the machine, and
+the kit's DRC deck took 54 minutes of the sign-off command's run.
 
 ## Tools
 
