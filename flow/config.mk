@@ -166,5 +166,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# Decap cells break M1.b on this kit, so only plain fill cells are used.
+# Decap cells go into every other row before detailed routing
+# (decap.tcl), for the kit's Activ density. Placed after routing they break
+# M1.b, so the fill after routing uses plain fill cells only.
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export DECAP_GAP_CELLS = sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The fill and decap cells go, so that new cells find room.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -77,6 +78,11 @@ dict for {name net} $touched {
 puts "ECO: $changed cells new, resized or moved, $rerouted nets rerouted"
 
 global_route -end_incremental
+
+# remove_fillers took the decap cells out with the fill cells. They go
+# back into the free space of the even rows before the router runs, so it
+# keeps its Metal1 clear of theirs (flow/decap.tcl).
+source $::env(PRE_DETAIL_ROUTE_TCL)
 
 # ----------------------------------------------------------------------------
 # Routing, antennas and fill

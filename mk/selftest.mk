@@ -21,8 +21,10 @@
 #                       control
 #   bad-abutment-check  the final GDS twice, overlapped by 2.5 um, overlapped
 #                       by 1 um and 1 um apart (mk/abutment.mk)
+#   bad-top-layer-check the final GDS with one TopMetal2 box added
+#                       (mk/layers.mk)
 #
-# own-checks-bad runs all nine and fails if any check passed on its bad
+# own-checks-bad runs all ten and fails if any check passed on its bad
 # input or failed without the expected line.
 
 SELFTEST_DIR := $(CURDIR)/$(BUILD)/selftest
@@ -101,7 +103,7 @@ bad-stage-repeat: $(FLOW_STAMPS)/global_place
 own-checks-bad: eco
 	@missed=""; \
 	for check in scan-sim x-check clock-check check-floorplan pin-order views-check \
-	             formal-mutant formal-start abutment-check; do \
+	             formal-mutant formal-start abutment-check top-layer-check; do \
 	  $(MAKE) --no-print-directory -s bad-$$check || missed="$$missed $$check"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "OWN CHECKS BAD-INPUT FAIL:$$missed"; exit 1; fi; \

@@ -22,6 +22,7 @@ own-checks: eco
 	  CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory formal || failed="$$failed formal"; \
 	$(MAKE) --no-print-directory abutment-check || failed="$$failed abutment-check"; \
+	$(MAKE) --no-print-directory top-layer-check || failed="$$failed top-layer-check"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 

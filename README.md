@@ -97,17 +97,19 @@ Closed:
 
 Open:
 
-- Activ global density is 33.48% against the kit's minimum of 35%
-  (`signoff/pending`). The filler cells leave no room for Activ fill in
-  the rows. Decap cells placed before detailed routing would close it,
-  and that route-stage change has not been tried. Until then the chip
-  must make up 1.52% of the die area in Activ (integration notes,
-  section 5.2).
+- Activ global density was 33.48% against the kit's minimum of 35% in
+  run r014. Decap cells now go into every other row before detailed
+  routing (`flow/decap.tcl`), and the Activ row is no longer in
+  `signoff/pending`. No sign-off run has judged this change yet, so the
+  figures above are still those of r014.
 - TopMetal2 density is 0% against 25%. The layer belongs to the chip,
   which must fill it over the macro. The row is marked as a fault of the
-  sign-off command's judgement of a block (`tool:`).
-- Because of those two rows the verdict is `SIGNOFF OPEN`, and release
-  1.0 is not declared. `doc/release.rst` describes the candidate.
+  sign-off command's judgement of a block (`tool:`), and
+  `make top-layer-check` stands in for it: the final GDS holds no shape
+  on TopMetal2 or TopVia2.
+- Because of the open rows the verdict of r014 is `SIGNOFF OPEN`, and
+  release 1.0 is not declared. `doc/release.rst` describes the
+  candidate.
 - The worst setup path (+0.342 ns) runs from `coder_write` in the Co
   slice to the residual buffer's data registers, a select that fans out
   to 64 data bits along 770 um of the macro edge in half a period.
@@ -159,12 +161,13 @@ floorplan and early sign-off checks.
 | `make cts`, `route`, `final` | clock tree, routing, filler cells and GDS         |
 | `make eco`            | last slew, fanout and hold repairs on the routed database, then Activ and metal fill in the GDS |
 | `make stage-repeat`   | reruns the resize stage at several environment sizes     |
-| `make own-checks`     | scan shift, four-state, clock, floorplan, formal and abutment checks on the final design |
+| `make own-checks`     | scan shift, four-state, clock, floorplan, formal, abutment and top-layer checks on the final design |
 | `make own-checks-bad` | runs each own check on a bad input, which it must fail   |
 | `make flow-image`, `routed-image` | placed and routed pictures                   |
 | `make views`          | writes the hand-off views into `build/views`             |
 | `make views-check`    | models against flat timing, and an abutted pair          |
 | `make abutment-check` | two instances of the final GDS edge to edge, DRC across the seam |
+| `make top-layer-check`| the final GDS holds no shape on TopMetal2 or TopVia2, the chip's layers |
 | `make signoff`        | rebuilds what changed to GDS, runs `signoff` and beside it the views check, the own checks and their bad inputs |
 
 Each stage saves its database and restarts only when the content of its
