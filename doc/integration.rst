@@ -101,7 +101,8 @@ instance takes it from hold at the fast corner, a later clock at the west
 instance from setup at the slow corner. ``make views-check`` then times
 the pair with each instance's clock in turn later by ``VIEW_PAIR_SKEW``,
 0.28 ns. The table gives the worst chain, the pixel chain in each row,
-from run r014 (commit 707b6b4), whose figures equal those of run r013.
+from run r015 (commit ffd75a4), whose figures equal those of runs r013
+and r014.
 
 ==========================================  ==========  ==========
 Worst chain slack                           Models      Flat
@@ -232,8 +233,8 @@ synchronizer's first stage, which samples a reset port or the other
 clock, is stitched just ahead of its second stage, so no chain ends on
 one.
 
-The table lists the chains of run r014 (commit 707b6b4), 9,938 flops in
-all, as its ECO results give them. Registers are
+The table lists the chains of run r015 (commit ffd75a4), 9,938 flops in
+all, as its ECO results give them; they equal those of run r014. Registers are
 named as in the RTL.
 
 =====  =======  =====  =======  ==================================  ==================================
@@ -356,14 +357,14 @@ VSS    30.08 to 2,730.08,      200 to 1,600, every 200         224
 4.2 Drop allowance
 ------------------
 
-From these feed points the block's static drop in run r014 was 0.079%
-of the supply on VDD (0.948 mV) and 0.066% on VSS (0.795 mV). The block is held to 2% per rail from its
+From these feed points the block's static drop in run r015 was 0.078%
+of the supply on VDD (0.931 mV) and 0.070% on VSS (0.844 mV). The block is held to 2% per rail from its
 feed points, so the chip's own grid must reach every feed point with its
 own drop, and the chip's budget at the cells of the block is that drop
 plus up to 2% inside the block. A TopMetal2 grid coarser than the one
 above feeds fewer points, and the block's figure then does not hold.
 
-The drop rests on the workload run's power of 66.74 mW at the typical
+The drop rests on the workload run's power of 66.80 mW at the typical
 corner, which is an estimate (section 7).
 
 5. Fill and density
@@ -375,6 +376,16 @@ on Metal1 to TopMetal1. The fill shapes lie flat in the top cell of the
 GDS on the kit's filler datatype (22). They are added after extraction,
 so the netlist, the parasitics and the timing models do not include
 them. The table gives the fill of each layer.
+
+Activ comes mostly from the rows. The free space of every row of even
+index, counted from the core's lower edge, holds decap cells
+(``sg13g2_decap_8`` and ``sg13g2_decap_4``, about 50% Activ over their
+outline), placed before detailed routing so that the router keeps its
+Metal1 clear of theirs. The rows of odd index keep plain fill cells
+(``sg13g2_fill_8`` carries about 37% Activ), so that antenna diodes and
+hold buffers of later repairs find room within one row. The decap
+cells connect to VDD and VSS only, and the netlist view leaves them out
+with the fill cells.
 
 =========  ======================================  ==========  ===========  =========
 Layer      Shapes                                  Spacing     To other     Die edge
@@ -394,10 +405,10 @@ under their global minimum of 35%. Activ fill keeps 0.42 um from Activ
 (AFil.c1), 1.1 um from Cont and GatPoly (AFil.c), 1 um from TRANS and
 from either side of every NWell and nBuLay edge (AFil.e, AFil.d) and
 1.5 um from PWell:block (AFil.i), and it is never placed over a cell.
-Every filler cell of the rows carries GatPoly and tie contacts, so the
-Activ fill fits only in the margin between the rows and the die edge and
-in the halos of the SRAM macros. GatPoly is not filled, and TopMetal2 is
-left to the chip.
+Every fill and decap cell of the rows carries GatPoly and tie contacts,
+so the Activ fill fits only in the margin between the rows and the die
+edge and in the halos of the SRAM macros. GatPoly is not filled, and
+TopMetal2 is left to the chip.
 
 5.1 Edge clearance
 ------------------
@@ -422,29 +433,35 @@ a row stay clean whichever instance lies beside them.
 -------------
 
 The kit's density rules were run by the sign-off command's drc check on
-the filled GDS of run r013. The table gives the global densities over
+the filled GDS of run r015. The table gives the global densities over
 the die of 2770.08 x 1731.24 um. No 800 x 800 um window broke a local
 rule on Activ or on Metal1 to Metal5.
 
 =========  =======  ============  ======================================
 Layer      Density  Limits        Result
 =========  =======  ============  ======================================
-Activ      33.48%   35% to 55%    under AFil.g, 0.44% of it is fill
-GatPoly    25.36%   15% minimum   met without fill
-Metal1     42.70%   35% to 60%    met
+Activ      36.38%   35% to 55%    met, with decap cells in the even rows
+GatPoly    26.25%   15% minimum   met without fill
+Metal1     42.16%   35% to 60%    met
 Metal2     37.44%   35% to 60%    met
-Metal3     40.15%   35% to 60%    met
-Metal4     40.94%   35% to 60%    met
-Metal5     43.70%   35% to 60%    met
+Metal3     40.12%   35% to 60%    met
+Metal4     40.93%   35% to 60%    met
+Metal5     43.69%   35% to 60%    met
 TopMetal1  44.67%   25% to 70%    met
 TopMetal2  0%       25% to 70%    under TM2.c, left to the chip
 =========  =======  ============  ======================================
 
+In run r014, with plain fill cells in every row, Activ was at 33.48%,
+so the decap cells raised it by 2.90% of the die.
+
 The chip must fill TopMetal2 over the macro between its own supply
-straps, to the kit's TopMetal2 fill rules. Activ is 1.52% of the die
-(about 72,900 um2) short of the global minimum, and the chip must make up
-that amount in its own area, since the global rule is judged over the
-whole chip and nothing can be added inside the outline.
+straps, to the kit's TopMetal2 fill rules. The sign-off command judges
+the block's TopMetal2 alone against the chip's global minimum (TM2.c),
+which the block cannot meet without taking the chip's layer, so that
+rule stands open as a fault of the command's judgement of a block.
+``make top-layer-check`` stands in for it: the final GDS holds no shape
+on TopMetal2 or TopVia2, so the whole layer over the outline is the
+chip's. The chip's own density run judges TM2.c over the chip.
 
 5.3 Abutted instances
 ---------------------
@@ -453,22 +470,26 @@ whole chip and nothing can be added inside the outline.
 edge and runs the kit's main and extra rules, without density and
 antenna, in a window 120 um wide across the seam. A marker within 30 um of
 the seam counts unless the two instances set apart show it as well. The
-table gives the result on the filled GDS of run r013.
+table gives the result on the filled GDS of run r015.
 
 ======================================  ==========
 Item                                    Result
 ======================================  ==========
 Chain pin pairs that meet at the seam   62 of 62
-Markers in the window                   6,319
-Outside the 30 um band                  6,207
+Markers in the window                   8,486
+Outside the 30 um band                  8,374
 Also in the instances set apart         112
 From the seam                           0
-Run time on one thread                  946 s
+Run time on three threads               634 s
 ======================================  ==========
 
 The 112 markers that the instances set apart share are the kit's
 off-grid check on the Metal1 pins of the SRAM macros beside the east and
-west edges.
+west edges. Of the markers outside the band, 8,278 lie within 10 um of
+the window's cut edges, 50 to 60 um from the seam, where the cut leaves
+clipped shapes (Metal1 area, NWell, GatPoly and Activ rules lead). In
+run r013, before the decap cells, the window held 6,319 markers and the
+same 112 in the band.
 
 6. Views
 ========

@@ -16,11 +16,14 @@ four instances are abutted in a row. The ports and registers are given
 in the interface description, and the use of the macro in a chip in the
 integration notes.
 
-The candidate for the release is commit 707b6b4, built and judged by
-run r014 from a clean checkout. The sign-off command's verdict on it is
-``SIGNOFF OPEN``, because two global density rules stand in
-``signoff/pending`` (section 5), so release 1.0 is not yet declared. The
-candidate is what the chip can integrate against in the meantime.
+Release 1.0 is commit ffd75a4, built from an empty build folder and
+judged by run r015 from a clean checkout. The sign-off command's verdict
+on it is ``SIGNOFF OPEN``: every check passes but one global density
+rule, TopMetal2's (TM2.c), which stands in ``signoff/pending`` as a fault
+of the command's judgement of a block (section 5). The specification
+leaves TopMetal2 to the chip, and ``make top-layer-check`` stands in for
+the rule. The release is made with that row open, and it is not a
+``SIGNOFF PASS``.
 
 2. Views
 ========
@@ -78,7 +81,7 @@ sign-off command on the result, then the project's own checks and each
 of them on its bad input, and last writes and checks the views. After
 the flow every step runs whatever the verdict of the one before, and the
 command fails if any step failed. The table gives the lines that the
-clean build of run r014 ended with.
+clean build of run r015 ended with.
 
 ======================  ===============================================  ==============================
 Step                    Output                                           Last line
@@ -95,50 +98,65 @@ Views and their check   ``build/views``, ``build/views/check``           ``VIEWS
 ``SIGNOFF_ARGS=--record`` writes the run's figures to
 ``runs/signoff.csv``, where the sign-off command compares them on later
 runs. Among the own checks, ``make abutment-check`` places two instances
-of the final GDS edge to edge and runs the kit's DRC across the seam.
+of the final GDS edge to edge and runs the kit's DRC across the seam,
+and ``make top-layer-check`` finds no shape on TopMetal2 or TopVia2.
 The views, the own checks and their bad inputs run beside the sign-off
-command. In run r014 the flow took 66 minutes to the filled GDS on six
-threads, and the sign-off command's run took about 55 minutes, 54 of
-them in the kit's DRC deck.
+command. In run r015 the flow took 92 minutes from an empty build
+folder to the filled GDS on six threads, while a sign-off run of the
+same design shared the machine, and the sign-off command's run took
+65 minutes, nearly all of them in the kit's DRC deck (3,881 s).
 
 4. Figures at sign-off
 ======================
 
-The table gives the figures of run r014, a ``make signoff`` on a clean
-clone of the candidate commit 707b6b4 (``runs/r014_clean_signoff.rst``).
-The README's table of targets and results gives the rest.
+The table gives the figures of run r015, a ``make signoff`` on a clean
+clone of the release commit ffd75a4 (``runs/r015_release.rst``). The
+README's table of targets and results gives the rest.
 
 =================================  ===============  ==================
-Figure                             Limit            r014
+Figure                             Limit            r015
 =================================  ===============  ==================
 Setup, slow, func                  slack >= 0       +0.342 ns
 Setup, slow, shift                 slack >= 0       +1.664 ns
 Hold, fast, both modes             slack >= 0       +0.071 ns
 Clock insertion, slow              <= 2.7 ns        2.087 ns
 Clock skew, slow                   <= 0.6 ns        0.410 ns
-Static drop, VDD and VSS           <= 2%            0.079%, 0.066%
-Power, workload run (estimate)                      66.74 mW
-Standard cells after ECO                            57,722, 1.161 mm2
+Static drop, VDD and VSS           <= 2%            0.078%, 0.070%
+Power, workload run (estimate)                      66.80 mW
+Standard cells after ECO                            57,721, 1.161 mm2
 DRC, main and extra rules          0                0
-Density, Activ and TopMetal2       35%, 25%         33.48%, 0%
+Density, Activ                     35% to 55%       36.38%
+Density, TopMetal2                 25% minimum      0%, left to the chip
 LVS, equivalence, bench            pass             pass
 Views check, abutted pair          pass             pass
 Own checks and bad inputs          pass             pass
-Sign-off verdict                   PASS             OPEN (density)
+Sign-off verdict                   PASS             OPEN (TM2.c, tool)
 =================================  ===============  ==================
 
 5. Open items
 =============
 
-Two rows stand in ``signoff/pending``, and release 1.0 waits for the
-first of them to close.
+One row stands in ``signoff/pending``:
 
-* Activ global density is 1.52% of the die short of the kit's minimum.
-  The rows' filler cells leave no room for Activ fill, and decap cells
-  placed before detailed routing would close it. Until then the chip
-  must make up that Activ in its own area.
-* TopMetal2 is the chip's layer over the macro, and the chip fills it.
-  The sign-off command judges its density over the block alone.
+* ``dabchick_enc:drc:rule/TM2.c`` (``tool:``). TopMetal2 is the chip's
+  layer over the macro, and the chip fills it. The sign-off command
+  judges its density over the block alone, against the chip's global
+  minimum. ``make top-layer-check`` stands in: the final GDS holds no
+  shape on TopMetal2 or TopVia2. The chip's own density run judges the
+  rule over the chip.
 
 The other open items and weaknesses are listed in the README under
 Status.
+
+6. Changes since the candidate of run r014
+==========================================
+
+* Decap cells fill the free space of every other row before detailed
+  routing and again in the ECO (``flow/decap.tcl``), which took Activ
+  from 33.48% to 36.38% of the die. The chip no longer makes up Activ
+  for the macro.
+* ``make top-layer-check`` and its bad input join the own checks.
+* The synthesized netlist, the placed, clock-tree and globally routed
+  databases and the scan chain order are those of r014, byte for byte. Timing equals r014's; the static drop on
+  VSS rose from 0.066% to 0.070%, and power from 66.74 to 66.80 mW
+  (estimates).

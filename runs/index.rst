@@ -31,6 +31,7 @@ r011   a47262c   ECO             +0.145    0         +0.028    0         0      
 r012   9b82c02   ECO             +0.303    0         +0.041    0         0      1.161        ``r012_closure.rst``
 r013   9a759b2   ECO, fill       +0.342    0         +0.071    0         0      1.161        ``r013_working_build.rst``
 r014   707b6b4   sign-off OPEN   +0.342    0         +0.071    0         2      1.161        ``r014_clean_signoff.rst``
+r015   ffd75a4   sign-off OPEN   +0.342    0         +0.071    0         1      1.161        ``r015_release.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
 
 The RTL freeze and the outline derived from ``next`` are recorded in
@@ -44,6 +45,9 @@ synthesized RTL and has no layout figures. Runs r008 to r010 are whole
 clone built its flow stages at an earlier commit with the same stage
 inputs. In r008 the DRC deck had not finished (n/f) when the machine
 stopped, and r009 and r010 passed every check. The DRC count of r014 is
-the two global density rules that stand open. ``runs/signoff.csv``
-holds the figures that the sign-off command wrote in r014
-(``make signoff SIGNOFF_ARGS=--record``).
+the two global density rules that stood open. Run r015 is release 1.0,
+a whole ``make signoff`` from a clean checkout whose build folder began
+empty; its DRC count is the TopMetal2 density rule (TM2.c), listed open
+as a fault of the sign-off command's judgement of a block.
+``runs/signoff.csv`` holds the figures that the sign-off command wrote
+in r015 (``make signoff SIGNOFF_ARGS=--record``).

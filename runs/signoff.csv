@@ -3,7 +3,7 @@ dabchick_enc,bench_cycles,70488
 dabchick_enc,bench_first_pass_cycles,12505
 dabchick_enc,bench_load_end_ns,664829
 dabchick_enc,bench_load_start_ns,921
-dabchick_enc,cell_area_um2,1.16144e+06
+dabchick_enc,cell_area_um2,1.16143e+06
 dabchick_enc,core_area_um2,4.71919e+06
 dabchick_enc,die_area_um2,4.79567e+06
 dabchick_enc,excepted_endpoints,4161
@@ -11,8 +11,8 @@ dabchick_enc,exceptions,11
 dabchick_enc,hold_slack_ns,0.070824
 dabchick_enc,max_delays_ns,53.933
 dabchick_enc,period_ns,9.433
-dabchick_enc,power_mw,66.7368
-dabchick_enc,setup_slack_ns,0.342081
+dabchick_enc,power_mw,66.8006
+dabchick_enc,setup_slack_ns,0.342045
 dabchick_enc,synth_cells,39531
 dabchick_enc,timed_endpoints,43089
-dabchick_enc,wire_length_um,4.04591e+06
+dabchick_enc,wire_length_um,4.04609e+06

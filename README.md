@@ -18,50 +18,56 @@ completes within 16,384 cycles.
 
 <img src="runs/layout.png" alt="Placed layout" width="640">
 
-The placed database of run r014 (commit 707b6b4). Slices in orange (Y),
-yellow (Co) and purple (Cg), shared units in blue, SRAM pin registers in
-red, macros dark. The routed layout is in `runs/routed.png`.
+The placed database of run r015 (commit ffd75a4), equal byte for byte to
+that of run r014. Slices in orange (Y), yellow (Co) and purple (Cg),
+shared units in blue, SRAM pin registers in red, macros dark. The routed
+layout of r015 is in `runs/routed.png`.
+
+Release 1.0 is commit ffd75a4 (`doc/release.rst`).
 
 ## Targets and results
 
-Each figure comes from run r014, a `make signoff SIGNOFF_ARGS=--record`
-on a clean clone of commit 707b6b4 (`runs/r014_clean_signoff.rst`),
-unless the row names another run. The sign-off command's verdict is
-`SIGNOFF OPEN`: every check passes except two global density rules of
-the kit's deck, which stand in `signoff/pending`. The macro is therefore
-not signed off.
+Each figure comes from run r015, a `make signoff SIGNOFF_ARGS=--record`
+on a clean clone of commit ffd75a4 whose build folder began empty
+(`runs/r015_release.rst`). The sign-off command's verdict is
+`SIGNOFF OPEN`: every check passes except one global density rule of
+the kit's deck, TopMetal2's (TM2.c), which stands in `signoff/pending`
+as a fault of the command's judgement of a block (`tool:`), with
+`make top-layer-check` in its place. The macro is therefore not signed
+off by the command's own verdict.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Setup at slow, func | 9.433 ns, slack >= 0 | +0.342 ns | r014 | `707b6b4` |
-| Setup at slow, shift | 40 ns, slack >= 0 | +1.664 ns | r014 | `707b6b4` |
-| Hold at fast, both modes | slack >= 0 | +0.071 ns | r014 | `707b6b4` |
-| Constrained ports and endpoints, exceptions | pass | pass | r014 | `707b6b4` |
-| Clock insertion, slow | <= 2.7 ns | 2.087 ns | r014 | `707b6b4` |
-| Clock skew, slow | <= 0.6 ns | 0.410 ns | r014 | `707b6b4` |
-| Port-register window, slow | <= 0.4 ns | 0.144 ns | r014 | `707b6b4` |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over | r014 | `707b6b4` |
-| Global route overflow, routing violations | 0 | 0, 0 | r014 | `707b6b4` |
-| Static IR drop, VDD / VSS | <= 2% | 0.079% / 0.066% | r014 | `707b6b4` |
-| Power, workload run (estimate) | | 66.74 mW | r014 | `707b6b4` |
-| Cells after synthesis | about 32,000 (ceiling 64,000) | 39,531 | r014 | `707b6b4` |
-| Standard cells after ECO | | 57,722, 1.161 mm2 | r014 | `707b6b4` |
-| Utilization | 53% | 53.0% | r014 | `707b6b4` |
-| Die and aspect ratio | 1.6 | 2770.08 x 1731.24 um, 1.60006 | r014 | `707b6b4` |
-| First pass of a tile, worst of the workload run | <= 16,384 cycles | 12,505 cycles | r014 | `707b6b4` |
-| DRC, kit deck with extra rules | 0 | 0 | r014 | `707b6b4` |
-| Density, kit deck | global and window rules | Activ 33.48% (min 35%), TopMetal2 0% (min 25%), open | r014 | `707b6b4` |
-| LVS, equivalence, RTL match, gate-level bench | pass | pass | r014 | `707b6b4` |
-| Mutants, all / control | 85% / 70% | 100% / 95% | r014 | `707b6b4` |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | r014 | `707b6b4` |
-| Own checks and their bad inputs | pass | pass | r014 | `707b6b4` |
-| Timing models against flat extracted timing | 3% or 5 ps | pass, three corners | r014 | `707b6b4` |
-| Two abutted instances, setup at slow / hold at fast | slack >= 0 | +5.534 / +0.010 ns flat, with 0.28 ns of neighbour skew | r014 | `707b6b4` |
-| Seam DRC of two abutted instances | 0 markers from the seam | 0 | r014 | `707b6b4` |
+| Setup at slow, func | 9.433 ns, slack >= 0 | +0.342 ns | r015 | `ffd75a4` |
+| Setup at slow, shift | 40 ns, slack >= 0 | +1.664 ns | r015 | `ffd75a4` |
+| Hold at fast, both modes | slack >= 0 | +0.071 ns | r015 | `ffd75a4` |
+| Constrained ports and endpoints, exceptions | pass | pass | r015 | `ffd75a4` |
+| Clock insertion, slow | <= 2.7 ns | 2.087 ns | r015 | `ffd75a4` |
+| Clock skew, slow | <= 0.6 ns | 0.410 ns | r015 | `ffd75a4` |
+| Port-register window, slow | <= 0.4 ns | 0.144 ns | r015 | `ffd75a4` |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over | r015 | `ffd75a4` |
+| Global route overflow, routing violations | 0 | 0, 0 | r015 | `ffd75a4` |
+| Static IR drop, VDD / VSS | <= 2% | 0.078% / 0.070% | r015 | `ffd75a4` |
+| Power, workload run (estimate) | | 66.80 mW | r015 | `ffd75a4` |
+| Cells after synthesis | about 32,000 (ceiling 64,000) | 39,531 | r015 | `ffd75a4` |
+| Standard cells after ECO, without fill and decap | | 57,721, 1.161 mm2 | r015 | `ffd75a4` |
+| Utilization | 53% | 53.0% | r015 | `ffd75a4` |
+| Die and aspect ratio | 1.6 | 2770.08 x 1731.24 um, 1.60006 | r015 | `ffd75a4` |
+| First pass of a tile, worst of the workload run | <= 16,384 cycles | 12,505 cycles | r015 | `ffd75a4` |
+| DRC, kit deck with extra rules | 0 | 0 | r015 | `ffd75a4` |
+| Density, kit deck | global and window rules | Activ 36.38% (min 35%) met; TopMetal2 0% (min 25%) open, `tool:` | r015 | `ffd75a4` |
+| TopMetal2 and TopVia2 left free (own check for TM2.c) | no shape | none | r015 | `ffd75a4` |
+| LVS, equivalence, RTL match, gate-level bench | pass | pass | r015 | `ffd75a4` |
+| Mutants, all / control | 85% / 70% | 100% / 95% | r015 | `ffd75a4` |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | r015 | `ffd75a4` |
+| Own checks and their bad inputs | pass | pass | r015 | `ffd75a4` |
+| Timing models against flat extracted timing | 3% or 5 ps | pass, three corners | r015 | `ffd75a4` |
+| Two abutted instances, setup at slow / hold at fast | slack >= 0 | +5.534 / +0.010 ns flat, +5.675 / +0.055 ns with the models, with 0.28 ns of neighbour skew | r015 | `ffd75a4` |
+| Seam DRC of two abutted instances | 0 markers from the seam | 0 | r015 | `ffd75a4` |
 
 The sign-off command's min and max RC corners are the kit's nominal
 extraction scaled by 0.88 and 1.12, so the fast and slow wire figures
-are estimates. `runs/signoff.csv` holds the figures recorded by r014.
+are estimates. `runs/signoff.csv` holds the figures recorded by r015.
 
 ## Status
 
@@ -71,7 +77,7 @@ Closed:
   frozen at `9b82c02` with the outline derived from run r011, and its
   specification, interface and review table (`doc/`).
 - Timing closure on that outline, with every margin of run r010 kept
-  (runs r013 and r014).
+  (runs r013 to r015).
 - The self-checking bench at two lanes, with its coefficient-buffer
   monitor and its probes, the Python model and cases, and the mutant
   draw and coverage in CI.
@@ -79,37 +85,37 @@ Closed:
   equivalent by induction (`make formal`).
 - The published pin order (`flow/dabchick_enc.pins`), placed from and
   checked against.
-- Metal and Activ fill in a fill stage of its own, with the kit's density
-  rules run by the sign-off command.
+- Metal and Activ fill in a fill stage of its own, and decap cells in
+  every other row before detailed routing (`flow/decap.tcl`), which
+  took Activ from 33.48% (r014) to 36.38% (r015) against the kit's
+  minimum of 35%. The kit's DRC deck, its extra rules and every density
+  rule but TopMetal2's pass.
 - The resize stage is repeatable (`make stage-repeat` passes, and
   `make bad-stage-repeat` fails on the old tie-net order), and a clean
-  clone builds the same database byte for byte (runs r013 and r014).
-- Timing models with tables over input transition and load, checked
-  against flat timing at every index point and between them at three
-  corners, and two abutted instances timed with the models and flat,
-  with a tolerated neighbour skew of 0.28 ns (integration notes,
-  section 2.1).
+  clone builds the same database byte for byte (runs r013 to r015).
+- Timing models with tables over input transition and load, each corner
+  written and timed in a session of its own, checked against flat
+  timing at every index point and between them at three corners, and
+  two abutted instances timed with the models and flat, with a
+  tolerated neighbour skew of 0.28 ns (integration notes, section 2.1).
 - `make abutment-check` places two instances of the final GDS edge to
   edge and runs the kit's DRC across the seam, in the own checks.
 - The integration notes: pin order, timing between instances, resets
   and test, the SRAM test port, scan chains, power feed, fill and
   density, views and estimates.
+- Release 1.0 at commit ffd75a4 (`doc/release.rst`), judged by run r015
+  from a clean checkout with an empty build folder: `SIGNOFF OPEN`, with
+  only the `tool:` row below open.
 
 Open:
 
-- Activ global density was 33.48% against the kit's minimum of 35% in
-  run r014. Decap cells now go into every other row before detailed
-  routing (`flow/decap.tcl`), and the Activ row is no longer in
-  `signoff/pending`. No sign-off run has judged this change yet, so the
-  figures above are still those of r014.
-- TopMetal2 density is 0% against 25%. The layer belongs to the chip,
-  which must fill it over the macro. The row is marked as a fault of the
-  sign-off command's judgement of a block (`tool:`), and
+- TopMetal2 density is 0% against 25% (`signoff/pending`, TM2.c). The
+  specification leaves TopMetal2 to the chip, which must fill it over
+  the macro, and the sign-off command judges it over the block alone.
+  The row is marked as a fault of that judgement (`tool:`), and
   `make top-layer-check` stands in for it: the final GDS holds no shape
-  on TopMetal2 or TopVia2.
-- Because of the open rows the verdict of r014 is `SIGNOFF OPEN`, and
-  release 1.0 is not declared. `doc/release.rst` describes the
-  candidate.
+  on TopMetal2 or TopVia2. Because of this row the verdict is
+  `SIGNOFF OPEN`, not `SIGNOFF PASS`.
 - The worst setup path (+0.342 ns) runs from `coder_write` in the Co
   slice to the residual buffer's data registers, a select that fans out
   to 64 data bits along 770 um of the macro edge in half a period.
@@ -133,6 +139,10 @@ Open:
 - The power-up and test-mode sequences of the integration notes are
   derived from the specification and the RTL, and the bench has not run
   those exact sequences.
+- The decap cells add 84,383 instances. On an idle machine the route
+  stage then took 27 minutes against 18, and the ECO 24 against 10, so
+  a whole `make signoff` from an empty build folder took 2 hours 45
+  minutes in run r015.
 
 ## Use
 
@@ -174,9 +184,10 @@ Each stage saves its database and restarts only when the content of its
 inputs changes. `make signoff SIGNOFF_ARGS=--record` also writes the
 run's figures to `runs/signoff.csv`, which the sign-off command compares
 on later runs. The views, the own checks and their bad inputs run
-beside the sign-off command. In run r014 the flow took 66 minutes to
-the filled GDS on six threads while other runs shared the machine, and
-the kit's DRC deck took 54 minutes of the sign-off command's run.
+beside the sign-off command. In run r015 the flow took 92 minutes from an
+empty build folder to the filled GDS on six threads, while another
+sign-off run shared the machine, and the kit's DRC deck took 65 minutes
+of the sign-off command's run of 65 minutes.
 
 ## Tools
 
