@@ -21,7 +21,7 @@ if {[info exists ::env(VIEW_BASE_LIB)]} {
 # The netlist leaves out the fill cells and keeps the antenna diodes,
 # whose pins the SPEF loads.
 if {[info exists ::env(VIEW_ABSTRACT)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/dabchick_enc.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_ABSTRACT_LEF)
   set fill {}
   foreach master [[ord::get_db] getLibs] {
     foreach cell [$master getMasters] {

@@ -100,10 +100,14 @@ bad-stage-repeat: $(FLOW_STAMPS)/global_place
 	  $(SELFTEST_DIR)/stage_repeat.log -- env STAGE_PADDING="0 16 48" \
 	  scripts/stage_repeat.sh $(FLOW_RESULTS) 3_4_place_resized $(SELFTEST_DIR)/stage_repeat $(FLOW_CORES)
 
+# Other make files add their own bad-input targets to OWN_CHECKS_BAD, each
+# run as bad-NAME.
+OWN_CHECKS_BAD += scan-sim x-check clock-check check-floorplan pin-order views-check \
+                  formal-mutant formal-start abutment-check top-layer-check
+
 own-checks-bad: eco
 	@missed=""; \
-	for check in scan-sim x-check clock-check check-floorplan pin-order views-check \
-	             formal-mutant formal-start abutment-check top-layer-check; do \
+	for check in $(OWN_CHECKS_BAD); do \
 	  $(MAKE) --no-print-directory -s bad-$$check || missed="$$missed $$check"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "OWN CHECKS BAD-INPUT FAIL:$$missed"; exit 1; fi; \

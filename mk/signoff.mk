@@ -11,7 +11,10 @@ SIGNOFF_ARGS    ?=
 .PHONY: signoff own-checks
 
 # Every own check runs even when an earlier one fails, and the target
-# fails at the end if any did.
+# fails at the end if any did. Other make files add checks that take no
+# arguments to OWN_CHECKS_MORE.
+OWN_CHECKS_MORE +=
+
 own-checks: eco
 	@failed=""; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(SIGNOFF_NETLIST) \
@@ -23,6 +26,9 @@ own-checks: eco
 	$(MAKE) --no-print-directory formal || failed="$$failed formal"; \
 	$(MAKE) --no-print-directory abutment-check || failed="$$failed abutment-check"; \
 	$(MAKE) --no-print-directory top-layer-check || failed="$$failed top-layer-check"; \
+	for check in $(OWN_CHECKS_MORE); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 

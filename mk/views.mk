@@ -28,7 +28,8 @@ VIEW_STA       = sta -threads $(VIEW_THREADS) -no_init -no_splash -exit
 VIEW_DATABASE := $(ECO_RESULTS)/6_final.odb
 VIEW_FILES    := $(VIEWS_DIR)/dabchick_enc.gds $(VIEWS_DIR)/dabchick_enc.lef $(VIEWS_DIR)/dabchick_enc.v \
                  $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/dabchick_enc_$(c).lib $(VIEWS_DIR)/dabchick_enc_$(c).spef) \
-                 $(foreach m,$(VIEW_MODES),$(VIEWS_DIR)/dabchick_enc_$(m).sdc)
+                 $(foreach m,$(VIEW_MODES),$(VIEWS_DIR)/dabchick_enc_$(m).sdc) \
+                 $(VIEW_FILES_MORE)
 
 .PHONY: views views-check
 .SECONDARY: $(foreach c,$(VIEW_CORNERS),$(VIEW_TABLES)/base_$(c).lib $(VIEW_TABLES)/driven_$(c).tsv \
@@ -55,9 +56,12 @@ $(VIEWS_DIR)/dabchick_enc_%.spef: $(ECO_RESULTS)/6_final.spef scripts/scale_spef
 	mkdir -p $(@D)
 	$(PYTHON) scripts/scale_spef.py $< $@ --scale $(VIEW_RC_$*)
 
-$(VIEWS_DIR)/dabchick_enc.lef $(VIEWS_DIR)/dabchick_enc.v &: $(VIEW_DATABASE) flow/write_views.tcl
-	mkdir -p $(VIEWS_DIR)
+# write_abstract_lef gives the abstract without antenna figures; the LEF
+# view adds them (mk/views_antenna.mk).
+$(VIEW_TABLES)/abstract.lef $(VIEWS_DIR)/dabchick_enc.v &: $(VIEW_DATABASE) flow/write_views.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEW_TABLES)
 	VIEW_CORNER=typ VIEW_DATABASE=$(VIEW_DATABASE) VIEW_ABSTRACT=1 VIEW_DIR=$(VIEWS_DIR) \
+	  VIEW_ABSTRACT_LEF=$(VIEW_TABLES)/abstract.lef \
 	  $(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_abstract \
 	  > $(VIEWS_DIR)/views_abstract.log 2>&1 || { tail -5 $(VIEWS_DIR)/views_abstract.log; exit 1; }
 
@@ -206,5 +210,8 @@ views-check:
 	    > $(VIEWS_CHECK)/pair_flat_$$corner.log 2>&1 || failed="$$failed pair_flat_$$corner"; \
 	done; \
 	$(PYTHON) scripts/pair_verdict.py --check $(VIEWS_CHECK) --skew $(VIEW_PAIR_SKEW) || failed="$$failed pair"; \
+	for check in $(VIEW_CHECKS_MORE); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "VIEWS CHECK FAIL:$$failed"; exit 1; fi; \
 	echo "VIEWS CHECK PASS"
