@@ -6,7 +6,7 @@
 # its net by layer, the diffusion area of its drivers and diodes, and the
 # gate area that it reaches, from the final database (scripts/lef_antenna.py).
 # A gate or diode reached only through wiring above the pin's layer is
-# given by layer, from the pin's layer up.
+# given by layer, from the first layer that reaches it up to the top.
 ANTENNA_TABLE := $(VIEW_TABLES)/antenna.tsv
 
 $(VIEWS_DIR)/dabchick_enc.lef: $(VIEW_TABLES)/abstract.lef $(VIEW_DATABASE) scripts/lef_antenna.py
