@@ -15,13 +15,15 @@ VIEW_RC_slow  := 1.12
 VIEW_RC_typ   := 1.0
 VIEW_RC_fast  := 0.88
 VIEW_MODES    := func shift
+VIEW_DERATES  := $(CURDIR)/constraints/common.sdc
 VIEW_LIBS_slow = $(shell $(ORFS) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //')
 VIEW_LIBS_fast = $(shell $(ORFS) print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')
 
 # Every view run uses exactly VIEW_THREADS threads, and views-check builds
-# the tables of the three corners at once (VIEW_JOBS).
+# the tables of the three corners at once, with the flat sweeps at and
+# between the index points side by side (VIEW_JOBS).
 VIEW_THREADS  ?= 1
-VIEW_JOBS     ?= 3
+VIEW_JOBS     ?= 6
 VIEW_ORFS      = $(ORFS) NUM_CORES=$(VIEW_THREADS)
 VIEW_STA       = sta -threads $(VIEW_THREADS) -no_init -no_splash -exit
 
@@ -89,6 +91,11 @@ $(VIEWS_DIR)/dabchick_enc_%.sdc: $(VIEWS_DIR)/dabchick_enc_typ.spef $(VIEW_DATAB
 view_corner_env = VIEW_CORNER=$(1) VIEW_DATABASE=$(VIEW_DATABASE) \
   VIEW_SPEF=$(VIEWS_DIR)/dabchick_enc_$(1).spef VIEW_SDC=$(CURDIR)/flow/views.sdc
 
+# The flat figures are timed with the sign-off derates of the block
+# constraints (5% early and late on cells and nets). They fill the check
+# tables as they are, while the delay tables hold the delays before the
+# derate, which the chip applies to the model's delay arcs.
+
 $(VIEW_TABLES)/base_%.lib: $(VIEWS_DIR)/dabchick_enc_%.spef $(VIEW_DATABASE) flow/write_views.tcl flow/views.sdc
 	mkdir -p $(@D)
 	$(call view_corner_env,$*) VIEW_BASE_LIB=$@ \
@@ -105,15 +112,15 @@ $(VIEW_TABLES)/points_%.tsv: $(VIEW_TABLES)/base_%.lib $(VIEW_TABLES)/driven_%.t
 	$(PYTHON) scripts/model_tables.py index --base $< --points $(VIEW_TABLES)/driven_$*.tsv --out $@
 
 $(VIEW_TABLES)/flat_%.tsv: $(VIEW_TABLES)/points_%.tsv $(VIEWS_DIR)/dabchick_enc_%.spef $(VIEW_DATABASE) \
-                           scripts/port_timing.tcl flow/views.sdc
-	$(call view_corner_env,$*) VIEW_KIND=flat PORT_SWEEP=lines PORT_POINTS=$< PORT_TIMING_OUT=$@ \
+                           scripts/port_timing.tcl flow/views.sdc $(VIEW_DERATES)
+	$(call view_corner_env,$*) VIEW_DERATES=$(VIEW_DERATES) VIEW_KIND=flat PORT_SWEEP=lines PORT_POINTS=$< PORT_TIMING_OUT=$@ \
 	  $(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=model_flat_$* \
 	  > $(VIEW_TABLES)/flat_$*.log 2>&1 || { tail -5 $(VIEW_TABLES)/flat_$*.log; rm -f $@; exit 1; }
 
 $(VIEWS_DIR)/dabchick_enc_%.lib: $(VIEW_TABLES)/base_%.lib $(VIEW_TABLES)/points_%.tsv $(VIEW_TABLES)/flat_%.tsv \
-                                 scripts/model_tables.py
+                                 scripts/model_tables.py $(VIEW_DERATES)
 	$(PYTHON) scripts/model_tables.py fill --base $< --points $(VIEW_TABLES)/points_$*.tsv \
-	  --figures $(VIEW_TABLES)/flat_$*.tsv --out $@
+	  --figures $(VIEW_TABLES)/flat_$*.tsv --derates $(VIEW_DERATES) --out $@
 
 # Flat figures between the index points, for views-check: the midpoint of
 # each interval of every index, the k-th of the clock with the k-th of
@@ -122,8 +129,8 @@ $(VIEW_TABLES)/between_%.tsv: $(VIEW_TABLES)/points_%.tsv scripts/model_tables.p
 	$(PYTHON) scripts/model_tables.py between --points $< --out $@
 
 $(VIEW_TABLES)/between_flat_%.tsv: $(VIEW_TABLES)/between_%.tsv $(VIEWS_DIR)/dabchick_enc_%.spef $(VIEW_DATABASE) \
-                                   scripts/port_timing.tcl flow/views.sdc
-	$(call view_corner_env,$*) VIEW_KIND=flat PORT_SWEEP=diagonal PORT_POINTS=$< PORT_TIMING_OUT=$@ \
+                                   scripts/port_timing.tcl flow/views.sdc $(VIEW_DERATES)
+	$(call view_corner_env,$*) VIEW_DERATES=$(VIEW_DERATES) VIEW_KIND=flat PORT_SWEEP=diagonal PORT_POINTS=$< PORT_TIMING_OUT=$@ \
 	  $(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=model_between_$* \
 	  > $(VIEW_TABLES)/between_flat_$*.log 2>&1 || { tail -5 $(VIEW_TABLES)/between_flat_$*.log; rm -f $@; exit 1; }
 
@@ -144,8 +151,13 @@ VIEW_BETWEEN := $(foreach c,$(VIEW_CORNERS),$(VIEW_TABLES)/between_flat_$(c).tsv
 # corner after the other. Then two abutted instances are timed with the
 # models and flat: setup at slow and hold at fast on both chains must be
 # met, with equal clock arrival and with u_east's clock VIEW_PAIR_SKEW
-# later and earlier. VIEW_CHECK_LIB_DIR may name another folder of models.
+# later and earlier. Both sides are timed with the sign-off derates. The
+# flat design takes them on every cell and net. The model takes them as a
+# chip that follows the integration notes does, on its delay arcs and not on
+# its check tables. VIEW_CHECK_LIB_DIR may name another folder of models,
+# and VIEW_CHECK_CORNERS fewer corners.
 VIEW_CHECK_LIB_DIR ?= $(VIEWS_DIR)
+VIEW_CHECK_CORNERS ?= $(VIEW_CORNERS)
 VIEW_PAIR_SKEW     ?= 0.28
 
 views-check:
@@ -154,7 +166,7 @@ views-check:
 	$(PYTHON) scripts/view_netlists.py --netlist $(VIEWS_DIR)/dabchick_enc.v \
 	  --one $(VIEWS_CHECK)/one.v --pair $(VIEWS_CHECK)/pair.v
 	@failed=""; \
-	for corner in $(VIEW_CORNERS); do \
+	for corner in $(VIEW_CHECK_CORNERS); do \
 	  $(PYTHON) scripts/model_tables.py points --lib $(VIEW_CHECK_LIB_DIR)/dabchick_enc_$$corner.lib \
 	    --out $(VIEWS_CHECK)/points_$$corner.tsv || { failed="$$failed points_$$corner"; continue; }; \
 	  $(PYTHON) scripts/model_tables.py between --points $(VIEWS_CHECK)/points_$$corner.tsv \
@@ -168,7 +180,7 @@ views-check:
 	  else \
 	    for sweep in lines:points:ports diagonal:between:between; do \
 	      set -- $$(echo $$sweep | tr : ' '); \
-	      VIEW_KIND=flat VIEW_CORNER=$$corner VIEW_DATABASE=$(VIEW_DATABASE) \
+	      VIEW_DERATES=$(VIEW_DERATES) VIEW_KIND=flat VIEW_CORNER=$$corner VIEW_DATABASE=$(VIEW_DATABASE) \
 	      VIEW_SPEF=$(VIEWS_DIR)/dabchick_enc_$$corner.spef VIEW_SDC=$(CURDIR)/flow/views.sdc PORT_SWEEP=$$1 \
 	      PORT_POINTS=$(VIEWS_CHECK)/$${2}_$$corner.tsv PORT_TIMING_OUT=$(VIEWS_CHECK)/$${3}_flat_$$corner.tsv \
 	        $(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=$${3}_flat_$$corner \
@@ -177,7 +189,8 @@ views-check:
 	  fi; \
 	  for sweep in lines:points:ports diagonal:between:between; do \
 	    set -- $$(echo $$sweep | tr : ' '); \
-	    VIEW_KIND=model VIEW_CORNER=$$corner VIEW_LIB=$(VIEW_CHECK_LIB_DIR)/dabchick_enc_$$corner.lib \
+	    VIEW_DERATES=$(VIEW_DERATES) VIEW_KIND=model VIEW_CORNER=$$corner \
+	    VIEW_LIB=$(VIEW_CHECK_LIB_DIR)/dabchick_enc_$$corner.lib \
 	    VIEW_WRAPPER=$(VIEWS_CHECK)/one.v VIEW_SDC=$(CURDIR)/flow/views.sdc PORT_SWEEP=$$1 \
 	    PORT_POINTS=$(VIEWS_CHECK)/$${2}_$$corner.tsv PORT_TIMING_OUT=$(VIEWS_CHECK)/$${3}_model_$$corner.tsv \
 	      $(VIEW_STA) scripts/port_timing.tcl \
@@ -215,3 +228,30 @@ views-check:
 	done; \
 	if [ -n "$$failed" ]; then echo "VIEWS CHECK FAIL:$$failed"; exit 1; fi; \
 	echo "VIEWS CHECK PASS"
+
+# ----------------------------------------------------------------------------
+# Bad input
+# ----------------------------------------------------------------------------
+
+# The slow model filled as release 1.0 filled it, from flat figures timed
+# without derates and with the delays as timed. views-check at slow must
+# find its setup and hold tables short of the derated flat figures.
+VIEW_NOMINAL := $(SELFTEST_DIR)/views_nominal
+
+.PHONY: bad-views-derate
+OWN_CHECKS_BAD += views-derate
+
+bad-views-derate:
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) views $(VIEW_BETWEEN)
+	mkdir -p $(VIEW_NOMINAL)
+	$(call view_corner_env,slow) VIEW_KIND=flat PORT_SWEEP=lines PORT_POINTS=$(VIEW_TABLES)/points_slow.tsv \
+	  PORT_TIMING_OUT=$(VIEW_NOMINAL)/flat_slow.tsv \
+	  $(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=model_nominal_slow \
+	  > $(VIEW_NOMINAL)/flat_slow.log 2>&1 || { tail -5 $(VIEW_NOMINAL)/flat_slow.log; exit 1; }
+	! grep -q "derate lines" $(VIEW_NOMINAL)/flat_slow.log
+	$(PYTHON) scripts/model_tables.py fill --base $(VIEW_TABLES)/base_slow.lib --points $(VIEW_TABLES)/points_slow.tsv \
+	  --figures $(VIEW_NOMINAL)/flat_slow.tsv --out $(VIEW_NOMINAL)/dabchick_enc_slow.lib
+	cp $(VIEWS_DIR)/dabchick_enc_fast.lib $(VIEW_NOMINAL)/
+	$(EXPECT_FAIL) views-derate "VIEW CHECK FAIL" $(SELFTEST_DIR)/views_derate.log -- \
+	  $(MAKE) --no-print-directory views-check VIEW_CHECK_LIB_DIR=$(VIEW_NOMINAL) VIEW_CHECK_CORNERS=slow \
+	  VIEWS_CHECK=$(SELFTEST_DIR)/views_check_nominal

@@ -16,15 +16,18 @@ import sys
 # points of write_timing_model's own index, up to 1.2 pF. A table is read
 # between its points by linear interpolation, and setup, hold and delays
 # bend most between the driver's transition and a few tenths of a
-# nanosecond, so every transition gap wider than a ratio of 1.35 is filled
+# nanosecond, so every transition gap wider than a ratio of 1.25 is filled
 # with points evenly spaced on a log scale, from 0.1 ns up, and every load
 # gap wider than 1.7. With a single point halfway to the largest
 # transition, the slow corner's setup and hold were up to 53 ps off flat
 # timing between the index points; with gaps of 1.45 one input's still
-# missed 5 ps. Points closer than half a picosecond or a tenth of a
+# missed 5 ps. Timed with the sign-off derates, gaps of 1.35 left setup at
+# a 1.2 ns input transition 6.4 ps off at slow (mbist_en). The error of
+# linear reading grows with the square of the gap's logarithm, so 1.25
+# takes it to about 3.5 ps. Points closer than half a picosecond or a tenth of a
 # femtofarad merge.
 LOADS_PF = ("0.0010", "0.0100", "0.0500")
-TRANSITION_GAP = 1.35
+TRANSITION_GAP = 1.25
 LOAD_GAP = 1.7
 FIRST_NS = 0.1
 MERGE_NS = 0.0005
@@ -281,6 +284,27 @@ def index_command(arguments):
 # Fill
 # ----------------------------------------------------------------------------
 
+def late_cell_derate(path):
+    """The late cell-delay derate of the block constraints. The model's
+    delay arcs lump the macro's cells and nets, so both must carry the same
+    derates for one factor on the arc to give the flat figure."""
+    derates = {}
+    for line in open(path):
+        words = line.split()
+        if words[:1] != ["set_timing_derate"]:
+            continue
+        side = next((word for word in words if word in ("-early", "-late")), None)
+        kind = next((word for word in words if word in ("-cell_delay", "-net_delay")), None)
+        values = [word for word in words[1:] if not word.startswith("-")]
+        if side is None or kind is None or len(values) != 1 or len(words) != 4:
+            raise Failure(f"{path}: unparsed derate line: {line.strip()}")
+        derates[(side, kind)] = float(values[0])
+    for side in ("-early", "-late"):
+        if (side, "-cell_delay") not in derates or derates[(side, "-cell_delay")] != derates.get((side, "-net_delay")):
+            raise Failure(f"{path}: the {side[1:]} cell and net derates are not one figure")
+    return derates[("-late", "-cell_delay")]
+
+
 def read_figures(path):
     figures = {}
     for row in read_tsv(path, ("port", "figure", "clock", "clock_ns", "point", "value")):
@@ -294,6 +318,12 @@ def fill_command(arguments):
     points = read_points(arguments.points)
     figures = read_figures(arguments.figures)
     missing = []
+
+    # Flat figures timed with the sign-off derates fill the check tables as
+    # they are. The delay tables hold the delays before the derate, which
+    # the chip applies to the model's delay arcs as to any cell, so the late
+    # derate comes off the late figures. Transitions take no derate.
+    late = late_cell_derate(arguments.derates) if arguments.derates else 1.0
 
     # The flat figures come from two lines of the table: every clock point
     # with the pin at its first point, and every pin point with the clock
@@ -309,7 +339,7 @@ def fill_command(arguments):
             return 0.0
         return float(figures[key])
 
-    def rows(port, figure_name, clock, related):
+    def rows(port, figure_name, clock, related, scale=1.0):
         first_clock, first = points[related][0], points[port][0]
         corner = figure((port, figure_name, clock, first_clock, first))
         result = []
@@ -318,7 +348,7 @@ def fill_command(arguments):
             row = []
             for point in points[port]:
                 value = figure((port, figure_name, clock, first_clock, point)) + along_clock
-                row.append(f"{value:.4f}")
+                row.append(f"{value / scale:.4f}")
             result.append(row)
         return result
 
@@ -350,8 +380,10 @@ def fill_command(arguments):
                 totals = [f"{float(load) + capacitance:.4f}" for load in points[port]]
                 for position, group in enumerate(timing.items):
                     if isinstance(group, Group) and group.kind() in DELAYS:
+                        scale = late if DELAYS[group.kind()].startswith("delay") else 1.0
                         timing.items[position] = table(f"{group.kind()}(delay_template)", points[related],
-                                                       totals, rows(port, DELAYS[group.kind()], related, related))
+                                                       totals, rows(port, DELAYS[group.kind()], related, related,
+                                                                    scale))
                         filled += 1
             elif kind not in ("min_clock_tree_path", "max_clock_tree_path"):
                 raise Failure(f"pin {port} has a {kind} arc, which has no table rule")
@@ -436,6 +468,7 @@ def main():
     fill.add_argument("--points", required=True)
     fill.add_argument("--figures", required=True, help="port_timing.tcl output of the flat design, "
                       "PORT_SWEEP lines")
+    fill.add_argument("--derates", help="SDC whose set_timing_derate lines the flat figures were timed with")
     fill.add_argument("--out", required=True)
     points = commands.add_parser("points", help="index points of a finished model")
     points.add_argument("--lib", required=True)

@@ -23,6 +23,27 @@ if {$kind eq "flat"} {
 }
 read_sdc $::env(VIEW_SDC)
 
+# Sign-off derates
+# VIEW_DERATES names the SDC whose set_timing_derate lines the block is
+# signed off with. They apply to the flat design and, in the chip's place,
+# to the model instance, whose delay arcs take them and whose check tables
+# already hold them.
+if {[info exists ::env(VIEW_DERATES)] && $::env(VIEW_DERATES) ne ""} {
+  set derates 0
+  set source [open $::env(VIEW_DERATES)]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*set_timing_derate\s} $line]} {
+      eval $line
+      incr derates
+    }
+  }
+  close $source
+  if {$derates != 4} {
+    error "port_timing: $::env(VIEW_DERATES) holds $derates derate lines, not 4"
+  }
+  puts "port timing: $derates derate lines from $::env(VIEW_DERATES)"
+}
+
 # ----------------------------------------------------------------------------
 # Index points
 # ----------------------------------------------------------------------------
