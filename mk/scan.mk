@@ -16,7 +16,7 @@ SCAN_LIBERTY := $(SCAN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib 
                 $(SCAN_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
                 $(SCAN_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 
-.PHONY: scan-stitch scan-sim x-check
+.PHONY: scan-stitch scan-sim x-check sram-tie-check bad-sram-tie-check
 
 # ----------------------------------------------------------------------------
 # Stitching outside the flow
@@ -41,16 +41,43 @@ scan-stitch:
 # Icarus runs a copy of the netlist in which every flop output passes a
 # 0.1 ns delay. With the kit's zero-delay models a flop behind a deeper
 # clock branch otherwise takes its neighbour's new value, and chains lose
-# bits once the clock tree is built.
-NETLIST     ?= $(SCAN_OUT)/stitched.v
-SCAN_CHAINS ?= $(dir $(NETLIST))scan_chains.txt
-SCAN_PERIOD ?= 40.0
+# bits once the clock tree is built. The chains, the shift waveform and the
+# test_setup and load_unload procedures come from the STIL chain view
+# (mk/views_scan.mk), and every SRAM enable pin must stay low while
+# scan_en is high. A netlist other than the final one needs its own view.
+NETLIST       ?= $(ECO_RESULTS)/6_final.v
+SCAN_VIEW     ?= $(VIEWS_DIR)/dabchick_enc_scan.stil
 SCAN_SIM_WORK ?= $(SCAN_DIR)/sim
 
 scan-sim:
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) \
-	  --bench scripts/scan_shift_sim.v --work $(SCAN_SIM_WORK) --period $(SCAN_PERIOD) \
-	  --models $(SCAN_MODELS)
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(NETLIST) --view $(SCAN_VIEW) \
+	  --bench scripts/scan_shift_sim.v --work $(SCAN_SIM_WORK) --models $(SCAN_MODELS)
+
+# ----------------------------------------------------------------------------
+# SRAM ties
+# ----------------------------------------------------------------------------
+
+# Every tied pin of the seven SRAM macros in the final netlist against the
+# table in scripts/sram_tie_check.py. The bad input is a netlist copy with
+# A_BIST_EN of the Co residual buffer tied high.
+SRAM_TIE_NETLIST ?= $(ECO_RESULTS)/6_final.v
+SRAM_TIE_MODELS  := $(firstword $(SCAN_MODELS)) $(filter %_c2_bm_bist.v,$(SCAN_MODELS))
+
+OWN_CHECKS_MORE += sram-tie-check
+OWN_CHECKS_BAD  += sram-tie-check
+
+sram-tie-check:
+	$(PYTHON) scripts/sram_tie_check.py --netlist $(SRAM_TIE_NETLIST) --models $(SRAM_TIE_MODELS)
+
+bad-sram-tie-check:
+	mkdir -p $(SELFTEST_DIR)
+	$(PYTHON) scripts/sram_pin_edit.py --netlist $(ECO_RESULTS)/6_final.v \
+	  --instance u_slice_co.u_resid_ram.u_macro --pin A_BIST_EN --flip-tie \
+	  --out $(SELFTEST_DIR)/sram_tie_flipped.v
+	! cmp -s $(ECO_RESULTS)/6_final.v $(SELFTEST_DIR)/sram_tie_flipped.v
+	$(EXPECT_FAIL) sram-tie-check "SRAM TIE FAIL: u_slice_co.u_resid_ram.u_macro A_BIST_EN is tied to 1" \
+	  $(SELFTEST_DIR)/sram_tie_check.log -- \
+	  $(MAKE) --no-print-directory sram-tie-check SRAM_TIE_NETLIST=$(SELFTEST_DIR)/sram_tie_flipped.v
 
 # ----------------------------------------------------------------------------
 # Unknown control outputs after reset

@@ -5,7 +5,10 @@
 # Every own check must fail on an input that is wrong, with its own
 # failure line (scripts/expect_fail.sh):
 #
-#   bad-scan-sim        chain order with the second flop of chain 3 left out
+#   bad-scan-sim        chain view with two neighbouring cells of chain 2
+#                       swapped, chain view with the second cell of chain 3
+#                       left out, and a netlist copy with one SRAM enable
+#                       driven from a chain flop without its scan_en gate
 #   bad-x-check         RTL copy whose flag_error reset loads an unknown
 #   bad-clock-check     the routed database against limits of 1.0, 0.05 and
 #                       0.05 ns
@@ -33,14 +36,38 @@ EXPECT_FAIL   = scripts/expect_fail.sh
 .PHONY: own-checks-bad bad-scan-sim bad-x-check bad-clock-check bad-check-floorplan bad-pin-order \
         bad-views-check bad-stage-repeat
 
+# Three bad inputs, each with its own failure line: the chain view with the
+# 11th and 12th cells of chain 2 swapped, the view with the second cell of
+# chain 3 left out and its ScanLength one less, and a netlist copy whose
+# Cg coefficient buffer takes A_MEN straight from its req_q flop, without
+# the scan_en gate, so that shifting toggles the enable.
 bad-scan-sim: eco
 	mkdir -p $(SELFTEST_DIR)
-	awk '$$1 == 3 && ++n == 2 { next } { print }' $(ECO_RESULTS)/scan_chains.txt \
-	  > $(SELFTEST_DIR)/scan_chains_short.txt
-	! cmp -s $(ECO_RESULTS)/scan_chains.txt $(SELFTEST_DIR)/scan_chains_short.txt
-	$(EXPECT_FAIL) scan-sim "LINK chain 3" $(SELFTEST_DIR)/scan_sim.log -- \
+	awk '/ScanChain "chain2"/ { chain = 1 } chain && /\/\/ / && ++cell == 11 { held = $$0; next } \
+	  { print } chain && cell == 12 && held != "" { print held; held = ""; chain = 0 }' \
+	  $(VIEWS_DIR)/dabchick_enc_scan.stil > $(SELFTEST_DIR)/scan_swapped.stil
+	! cmp -s $(VIEWS_DIR)/dabchick_enc_scan.stil $(SELFTEST_DIR)/scan_swapped.stil
+	awk '/ScanChain "chain3"/ { chain = 1 } chain && /ScanLength/ { sub(/[0-9]+/, $$2 - 1) } \
+	  chain && /\/\/ / && ++cell == 2 { chain = 0; next } { print }' \
+	  $(VIEWS_DIR)/dabchick_enc_scan.stil > $(SELFTEST_DIR)/scan_short.stil
+	! cmp -s $(VIEWS_DIR)/dabchick_enc_scan.stil $(SELFTEST_DIR)/scan_short.stil
+	$(PYTHON) scripts/sram_pin_edit.py --netlist $(SIGNOFF_NETLIST) --instance u_slice_cg.u_coef_ram.u_macro \
+	  --pin A_MEN --net u_slice_cg.u_coef_ram.req_q --out $(SELFTEST_DIR)/sram_enable_ungated.v
+	@failed=""; \
+	$(EXPECT_FAIL) scan-sim "LINK chain 2 link 10:" $(SELFTEST_DIR)/scan_sim_swapped.log -- \
 	  $(MAKE) --no-print-directory scan-sim NETLIST=$(SIGNOFF_NETLIST) \
-	  SCAN_CHAINS=$(SELFTEST_DIR)/scan_chains_short.txt SCAN_SIM_WORK=$(SELFTEST_DIR)/scan_sim
+	  SCAN_VIEW=$(SELFTEST_DIR)/scan_swapped.stil SCAN_SIM_WORK=$(SELFTEST_DIR)/scan_sim_swapped \
+	  || failed=1; \
+	$(EXPECT_FAIL) scan-sim "LINK chain 3 link 1:" $(SELFTEST_DIR)/scan_sim_short.log -- \
+	  $(MAKE) --no-print-directory scan-sim NETLIST=$(SIGNOFF_NETLIST) \
+	  SCAN_VIEW=$(SELFTEST_DIR)/scan_short.stil SCAN_SIM_WORK=$(SELFTEST_DIR)/scan_sim_short \
+	  || failed=1; \
+	$(EXPECT_FAIL) scan-sim "SRAM ENABLE FAIL: u_slice_cg.u_coef_ram.u_macro.A_MEN" \
+	  $(SELFTEST_DIR)/scan_sim_sram_enable.log -- \
+	  $(MAKE) --no-print-directory scan-sim NETLIST=$(SELFTEST_DIR)/sram_enable_ungated.v \
+	  SCAN_VIEW=$(VIEWS_DIR)/dabchick_enc_scan.stil SCAN_SIM_WORK=$(SELFTEST_DIR)/scan_sim_sram_enable \
+	  || failed=1; \
+	[ -z "$$failed" ]
 
 bad-x-check:
 	mkdir -p $(SELFTEST_DIR)

@@ -18,7 +18,7 @@ OWN_CHECKS_MORE +=
 own-checks: eco
 	@failed=""; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(SIGNOFF_NETLIST) \
-	  SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.txt || failed="$$failed scan-sim"; \
+	  SCAN_VIEW=$(VIEWS_DIR)/dabchick_enc_scan.stil || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory x-check || failed="$$failed x-check"; \
 	$(MAKE) --no-print-directory clock-check || failed="$$failed clock-check"; \
 	$(MAKE) --no-print-directory check-floorplan \
