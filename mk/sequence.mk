@@ -30,7 +30,6 @@ $(SEQUENCE_RTL_BIN): $(SIM_RTL) $(SEQUENCE_BENCH) mk/sequence.mk
 # 0.1 ns delay, as in the shift simulation: the kit's models have no delay,
 # so a flop behind a deeper clock branch would take its neighbour's new value.
 $(SEQUENCE_NET_BIN): $(SEQUENCE_NETLIST) $(SEQUENCE_BENCH) scripts/sequence_netlist.py mk/sequence.mk
-	@test -f $(SEQUENCE_NETLIST) || { echo "SEQUENCE FAIL: no netlist $(SEQUENCE_NETLIST)"; exit 1; }
 	mkdir -p $(SEQUENCE_DIR)/netlist
 	$(PYTHON) scripts/sequence_netlist.py --netlist $(SEQUENCE_NETLIST) \
 	  --cells $(word 1,$(SCAN_MODELS)) --output $(SEQUENCE_DIR)/netlist/netlist.v
