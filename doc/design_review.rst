@@ -42,11 +42,14 @@ R5     Rising-edge SRAM input registers miss the    high      Falling-edge regis
 R6     A full flag from the far-east FIFO reaches   medium    Credits in the word merge, counted against  ``contention``
        the west coders about eight cycles late,               free entries less words in flight
        and about 20 words overrun it
-R7     The SRAM BIST enable switches beside         medium    Test access through the functional port,    ``mbist``; the tied
-       accesses and in scan shift                             BIST pins tied inactive, idle only,         BIST pins and the
-                                                              enables low under ``scan_en``               enables under
-                                                                                                          ``scan_en`` are not
-                                                                                                          run
+R7     The SRAM BIST enable switches beside         medium    Test access through the functional port,    ``mbist``;
+       accesses and in scan shift                             BIST pins tied inactive, idle only,         ``sram-tie-check``
+                                                              enables low under ``scan_en``               (every tied macro
+                                                                                                          pin of the final
+                                                                                                          netlist);
+                                                                                                          ``scan-sim`` (56
+                                                                                                          SRAM enables low
+                                                                                                          under ``scan_en``)
 R8     The schedule counted coding time, not        medium    In-place layout with four coefficients of   ``workload``
        accesses to the single buffer port                     one subband per word, schedule counted in   (``FIGURE
                                                               port accesses (specification 8.1)           first_pass_cycles``)

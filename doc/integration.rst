@@ -89,10 +89,39 @@ margins (0.28 ns setup and 0.05 ns hold uncertainty, 5% derates) and
 10 fF on the outer east pins. The flat pair is the final netlist of each
 instance with its SPEF, and the two instances' port wires joined where
 their pins meet. The models carry each instance's clock tree in their
-arcs, and the checks of a model are not derated, so the flat pair, which
-derates both trees, is the stricter of the two.
+arcs.
 
-2.1 Clock skew between neighbours
+2.1 Derates on the models
+-------------------------
+
+The macro is signed off with 5% early and late derates on every cell and
+net, its own clock tree included. Each model carries them as follows,
+and the chip must time the model instance the same way to get the flat
+figures.
+
+====================================  =========================================
+Arcs of the model                     Derate
+====================================  =========================================
+Setup and hold tables of every input  Already held in the tables, filled from
+                                      flat timing with the derates. The chip
+                                      must set no ``-cell_check`` derate on the
+                                      instance.
+Clock to output, every output         Tables hold the delay before derating.
+                                      The chip applies 5% early and late
+                                      ``-cell_delay`` derates to the instance,
+                                      as to its own cells.
+Output transitions                    Not derated, as on any cell
+====================================  =========================================
+
+A chip that derates its own cells by other figures sets the macro's own
+on the instance, for example
+``set_timing_derate -cell_delay -early 0.95 -late 1.05 [get_cells u_enc_0]``.
+The delay arcs hold the undivided sum of the macro's cell and net delays,
+so one factor on the arc gives the flat figure, and a single table serves
+the shortest and the longest delay alike. ``make views-check`` times the
+models this way against flat timing with the derates on (section 6).
+
+2.2 Clock skew between neighbours
 ---------------------------------
 
 The chains' slack with equal clock arrival at both ``clk`` pins is the
@@ -101,26 +130,26 @@ instance takes it from hold at the fast corner, a later clock at the west
 instance from setup at the slow corner. ``make views-check`` then times
 the pair with each instance's clock in turn later by ``VIEW_PAIR_SKEW``,
 0.28 ns. The table gives the worst chain, the pixel chain in each row,
-from run r015 (commit ffd75a4), whose figures equal those of runs r013
-and r014.
+from run RUNID (commit COMMITID).
 
 ==========================================  ==========  ==========
 Worst chain slack                           Models      Flat
 ==========================================  ==========  ==========
-Hold at fast, equal arrival                 +0.335 ns   +0.290 ns
-Setup at slow, equal arrival                +5.955 ns   +5.814 ns
-Hold at fast, east clock 0.28 ns later      +0.055 ns   +0.010 ns
-Setup at slow, west clock 0.28 ns later     +5.675 ns   +5.534 ns
+Hold at fast, equal arrival                 +0.294 ns   +0.290 ns
+Setup at slow, equal arrival                +5.811 ns   +5.814 ns
+Hold at fast, east clock 0.28 ns later      +0.014 ns   +0.010 ns
+Setup at slow, west clock 0.28 ns later     +5.531 ns   +5.534 ns
 ==========================================  ==========  ==========
 
 The chip may therefore let the ``clk`` pins of two neighbours differ by up
-to 0.28 ns either way, with the block's margins kept; a later clock at
-the east instance is the side that binds. With the models the pair shows
-45 ps more hold slack and 141 ps more setup slack than flat. Timed without
-derates the two agree within 7 ps in hold and 20 ps in setup, so the
-difference is the derate of each instance's own clock tree, which the
-checks of a model do not carry. A chip that times its neighbours with the
-models should keep 0.05 ns of the allowed skew for it.
+to 0.28 ns either way with the block's margins kept, which leaves 10 ps
+of hold slack at fast. A later clock at the east instance is the side
+that binds. The models and flat agree within 4 ps on the pixel chain and
+within 11 ps in hold on the code chain. On the code chain the models give
+25 ps less setup slack at slow than flat (+6.684 ns against +6.709 ns),
+which errs on the safe side. Its cause has not been traced.
+Release 1.0's models carried no derate in their checks and read 45 ps more
+hold slack and 141 ps more setup slack than flat.
 
 3. Resets and test
 ==================
@@ -144,13 +173,13 @@ Step  Action
       the westmost ``west_pix_valid`` and ``west_code_valid`` low.
 2     Run both clocks and drive ``rst_n`` and ``cfg_rst_n`` low. ``rst_n``
       stays low for 16 ``clk`` cycles in a row of four, so that the chains
-      flush. ``cfg_rst_n`` stays low until the configuration domain is in
-      reset, which it enters at the second ``cfg_clk`` edge after the edge
-      that samples the port low.
-3     Release both resets. The configuration domain leaves reset at the
-      second ``cfg_clk`` edge after ``cfg_rst_n`` is sampled high. The
-      datapath leaves reset at release edge 3, counting the ``clk`` edge
-      that samples ``rst_n`` high as edge 1.
+      flush. ``cfg_rst_n`` stays low for at least three ``cfg_clk``
+      edges. The configuration domain enters reset at the edge after the
+      one that samples the port low.
+3     Release both resets. Counting the edge that samples a reset port
+      high as release edge 1, the configuration domain leaves reset at
+      release edge 2 of ``cfg_clk`` and accepts a request from edge 3,
+      and the datapath leaves reset at release edge 3 of ``clk``.
 4     Write INSTANCE_ID, PASSES, QUANT_Y, QUANT_CO and QUANT_CG of each
       instance, and CTRL with ENABLE at 1 last.
 5     Wait until ``flag_tile_free`` of every instance is high, then send
@@ -205,15 +234,24 @@ switches, ``test_mode`` is changed only after both resets have been low
 for at least four cycles of each clock, when the synchronizer outputs
 are low as well. A scan test then runs as follows.
 
-1. Hold both resets low for four cycles of each clock, and raise
-   ``test_mode`` and ``scan_en``.
+1. Hold both resets low for four cycles of each clock, raise
+   ``test_mode`` and ``scan_en``, and then move both clocks to 40 ns
+   while the resets are still low.
 2. Release both resets and hold them high while the chains shift, since
    in this mode a low reset clears the flops with an asynchronous reset
    directly.
 3. Shift both clocks at 40 ns. ``scan_in`` has a 10 ns input budget and
    ``scan_out`` a 10 ns output budget on the clock of its chain.
 4. Drive both resets low, lower ``scan_en`` and ``test_mode`` after four
-   cycles of each clock, and run the sequence of 3.1.
+   cycles of each clock, return both clocks to their periods of mode
+   ``func`` while the resets are still low, and run the sequence of 3.1.
+
+``make sequence-sim`` follows the power-up sequence of 3.1 (run A) and
+the scan test above followed by 3.1 (run B, 1,500 shift cycles with
+random data on every ``scan_in`` pin) on the RTL and on the final
+netlist, with one instance and a tile of case ``small_a`` that must match
+the reference word for word. A row of instances is not simulated, so the
+16-cycle flush of a row of four is derived.
 
 While ``scan_en`` is high, every SRAM enable is held low at the macro
 pins and every clock gate passes its clock. No capture mode, with
@@ -250,11 +288,46 @@ Chain  Clock    Flops  Falling  First flop, falling edge            Last flop, r
 7      cfg_clk  244    0        u_cfg.reg_rdata[16], rising edge    u_cfg_rst_sync.stage2
 =====  =======  =====  =======  ==================================  ==================================
 
-The flow writes the order of every chain to ``scan_chains.txt`` beside
-its netlists, one flop a line with its chain, clock and edge, and the
-test patterns must be built from that file. It is not among the views of
-section 6. ``make scan-sim`` shifts a pattern through every chain of the
-final netlist, and capture is not simulated.
+The chains are delivered as a STIL view, ``dabchick_enc_scan.stil``,
+among the views of section 6, and test patterns are built from it. The
+view is traced through the final netlist from each ``scan_in`` pin along
+the scan data pins to its ``scan_out`` pin, and it is written only when
+it equals the flow's own chain list cell for cell, with the same clock
+and edge. It contains the signals and signal groups of every port, one
+``ScanChain`` per chain with its length, scan pins, ``scan_en`` as scan
+enable and its clock, and the cells in shift order from ``scan_in`` to
+``scan_out``. STIL has no field for the edge of a cell, so each cell line
+carries its clock and edge in a comment, and each chain states its count
+of falling-edge cells in an annotation.
+
+The table gives the shift waveform of the view, in ns from the start of
+each 40 ns vector. Both clocks take the same waveform and rest high while
+they are not pulsed, so a stopped clock makes no edge.
+
+===================  ======  ===============================================
+Event                Time    Note
+===================  ======  ===============================================
+Inputs applied       0       5 ns after the rising edge of the vector before
+Falling edge         15
+``scan_out`` strobe  30      5 ns before the rising edge
+Rising edge          35
+===================  ======  ===============================================
+
+The ``test_setup`` macro holds both resets low with ``scan_en`` and
+``test_mode`` low for four pulsed vectors, raises ``test_mode`` and
+``scan_en`` with the clocks at rest, and then releases both resets with
+the clocks at rest, as in steps 1 and 2 of 3.2. ``load_unload`` keeps
+both resets, ``test_mode`` and ``scan_en`` high and pulses both clocks in
+every shift vector. A bit applied in vector k of chains 0 to 6 is then
+strobed at ``scan_out`` in vector k + length - 1, and one of chain 7 in
+vector k + length.
+
+``make scan-sim`` runs ``test_setup`` and ``load_unload`` of the view on
+the final netlist and shifts 256 bits through every chain. It fails if
+any of the 56 enable pins of the seven SRAM macros (memory, write, read
+and BIST enables of every port) leaves low while ``scan_en`` is high, and
+``make sram-tie-check`` holds every tied pin of the macros to the value
+of the kit's models and the specification. Capture is not simulated.
 
 3.4 SRAM test port
 ------------------
@@ -501,8 +574,10 @@ database, and ``make views-check`` checks them.
 File                            Contents
 ==============================  ==============================================
 ``dabchick_enc.gds``            layout, Metal1 to TopMetal1
-``dabchick_enc.lef``            abstract, pins and obstructions by layer
+``dabchick_enc.lef``            abstract, pins with antenna figures (6.1) and
+                                obstructions by layer
 ``dabchick_enc.v``              netlist with antenna diodes, without fill
+``dabchick_enc_scan.stil``      scan chains and shift protocol (3.3)
 ``dabchick_enc_CORNER.lib``     timing model at ``slow``, ``typ`` and ``fast``
 ``dabchick_enc_CORNER.spef``    parasitics at the same corners
 ``dabchick_enc_MODE.sdc``       constraints of ``func`` and ``shift``
@@ -510,8 +585,10 @@ File                            Contents
 
 The kit's extraction rules are nominal only, so the slow and fast SPEF
 files scale the nominal resistance and capacitance by 1.12 and 0.88. The
-models are written from the clocks alone: no port budget, driving cell,
-load, uncertainty or derate is in them. Each corner's model is written
+models are written from the clocks alone, so no port budget, driving cell,
+load or uncertainty is in them. Their setup and hold tables hold the
+macro's own 5% derates, and their delay arcs take the chip's (2.1). Each
+corner's model is written
 and timed in a session that loads that corner's libraries alone, since
 with several loaded every model got the slow clock-to-output. The fast
 model's ``east_pix_valid`` leaves 1.02 ns after ``clk`` (driven by
@@ -527,7 +604,7 @@ pin's ``max_transition`` (2.1 to 2.5 ns). The clocks' indexes are made the
 same way. A load index holds 1, 10 and 50 fF and the loads of
 write_timing_model's own index, up to 1.2 pF (2.4 pF behind the larger
 output drivers). Points evenly spaced on a log scale fill every gap wider
-than a ratio of 1.35 between transitions, from 0.1 ns up, and of 1.7
+than a ratio of 1.25 between transitions, from 0.1 ns up, and of 1.7
 between loads. write_timing_model gives single values only, so
 ``scripts/model_tables.py`` fills the tables from the flat extracted
 timing along two lines of each table: every clock point with the pin at

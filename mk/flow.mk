@@ -169,6 +169,14 @@ $(FLOW_STAMPS)/fill: $(FLOW_STAMPS)/fill.sum $(FLOW_STAMPS)/eco \
 	mv $(ECO_RESULTS)/6_2_fill.gds $(ECO_RESULTS)/6_final.gds
 	touch $@
 
+# FLOW_FROZEN=1 takes the flow's results as they stand. Checks that run
+# side by side after the flow set it, because two makes that sum the
+# stages' inputs at once share the sum files and can start a stage.
+ifeq ($(FLOW_FROZEN),1)
+synth floorplan place cts route final fill eco:
+	@test -f $(ECO_RESULTS)/6_final.gds && test -f $(FLOW_RESULTS)/3_place.odb \
+	  || { echo "FLOW_FROZEN: the flow's results are missing"; exit 1; }
+else
 synth: $(FLOW_STAMPS)/synth
 floorplan: $(FLOW_STAMPS)/floorplan
 place: $(FLOW_STAMPS)/place
@@ -179,6 +187,7 @@ fill: $(FLOW_STAMPS)/fill
 
 # Every later target reads the final GDS, so eco ends with the fill.
 eco: $(FLOW_STAMPS)/fill
+endif
 
 # ----------------------------------------------------------------------------
 # Checks

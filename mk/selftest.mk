@@ -26,9 +26,17 @@
 #                       by 1 um and 1 um apart (mk/abutment.mk)
 #   bad-top-layer-check the final GDS with one TopMetal2 box added
 #                       (mk/layers.mk)
+#   bad-views-derate    the slow model filled without derates (mk/views.mk)
+#   bad-antenna-check   the LEF view without one pin's figures, and with
+#                       one gate area changed (mk/views_antenna.mk)
+#   bad-scan-view       a chain list with two cells of chain 5 swapped
+#                       (mk/views_scan.mk)
+#   bad-sram-tie-check  a netlist with one BIST enable tied high (mk/scan.mk)
+#   bad-sequence-sim    the scan test left without its reset (mk/sequence.mk)
 #
-# own-checks-bad runs all ten and fails if any check passed on its bad
-# input or failed without the expected line.
+# own-checks-bad runs those of OWN_CHECKS_BAD_RUN, all of them unless it is
+# given, and fails if any check passed on its bad input or failed without
+# the expected line.
 
 SELFTEST_DIR := $(CURDIR)/$(BUILD)/selftest
 EXPECT_FAIL   = scripts/expect_fail.sh
@@ -132,10 +140,12 @@ bad-stage-repeat: $(FLOW_STAMPS)/global_place
 OWN_CHECKS_BAD += scan-sim x-check clock-check check-floorplan pin-order views-check \
                   formal-mutant formal-start abutment-check top-layer-check
 
+OWN_CHECKS_BAD_RUN ?= $(OWN_CHECKS_BAD)
+
 own-checks-bad: eco
 	@missed=""; \
-	for check in $(OWN_CHECKS_BAD); do \
+	for check in $(OWN_CHECKS_BAD_RUN); do \
 	  $(MAKE) --no-print-directory -s bad-$$check || missed="$$missed $$check"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "OWN CHECKS BAD-INPUT FAIL:$$missed"; exit 1; fi; \
-	echo "OWN CHECKS BAD-INPUT PASS: every own check failed on its bad input"
+	echo "OWN CHECKS BAD-INPUT PASS: each of these failed on its bad input: $(strip $(OWN_CHECKS_BAD_RUN))"

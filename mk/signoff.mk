@@ -34,17 +34,31 @@ own-checks: eco
 
 # The flow rebuilds what changed up to the ECO, then the sign-off command
 # judges the result. The hand-off views, the own checks and their bad
-# inputs run one after another beside it, whatever its verdict, and their
-# output is printed once the command has finished. The views come first,
-# because bad-views-check reads them.
-SIGNOFF_SIDE_LOG ?= $(CURDIR)/$(BUILD)/signoff/side_checks.log
+# inputs run beside it in two lines, whatever its verdict, and their output
+# is printed once the command has finished. One line checks the views and
+# then the bad inputs that read them, the other runs the own checks and
+# the remaining bad inputs. The files that both lines read are made first,
+# and the flat timing of the views and of their bad input side by side.
+SIGNOFF_SIDE_LOG  ?= $(CURDIR)/$(BUILD)/signoff/side_checks.log
+SIGNOFF_VIEW_BADS := views-check views-derate
 
 signoff: eco
 	@mkdir -p $(dir $(SIGNOFF_SIDE_LOG)); status=0; \
 	( side=0; \
-	  $(MAKE) --no-print-directory views-check || side=1; \
-	  $(MAKE) --no-print-directory own-checks || side=1; \
-	  $(MAKE) --no-print-directory own-checks-bad || side=1; \
+	  $(MAKE) --no-print-directory FLOW_FROZEN=1 $(VIEWS_DIR)/dabchick_enc_scan.stil \
+	    $(VIEWS_DIR)/dabchick_enc.lef $(ANTENNA_DEF) || side=1; \
+	  ( views=0; \
+	    $(MAKE) --no-print-directory FLOW_FROZEN=1 -j$(VIEW_JOBS) views $(VIEW_BETWEEN) \
+	      $(VIEW_NOMINAL)/flat_slow.tsv || views=1; \
+	    $(MAKE) --no-print-directory FLOW_FROZEN=1 views-check || views=1; \
+	    $(MAKE) --no-print-directory FLOW_FROZEN=1 own-checks-bad \
+	      OWN_CHECKS_BAD_RUN="$(SIGNOFF_VIEW_BADS)" || views=1; \
+	    exit $$views ) > $(SIGNOFF_SIDE_LOG).views 2>&1 & views_pid=$$!; \
+	  $(MAKE) --no-print-directory FLOW_FROZEN=1 own-checks || side=1; \
+	  $(MAKE) --no-print-directory FLOW_FROZEN=1 own-checks-bad \
+	    OWN_CHECKS_BAD_RUN="$(filter-out $(SIGNOFF_VIEW_BADS),$(OWN_CHECKS_BAD))" || side=1; \
+	  wait $$views_pid || side=1; \
+	  cat $(SIGNOFF_SIDE_LOG).views; \
 	  exit $$side ) > $(SIGNOFF_SIDE_LOG) 2>&1 & side_pid=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	wait $$side_pid || status=1; \

@@ -23,7 +23,7 @@ VIEW_LIBS_fast = $(shell $(ORFS) print-FAST_LIB_FILES | sed 's/^[A-Z_]*: //')
 # the tables of the three corners at once, with the flat sweeps at and
 # between the index points side by side (VIEW_JOBS).
 VIEW_THREADS  ?= 1
-VIEW_JOBS     ?= 6
+VIEW_JOBS     ?= 7
 VIEW_ORFS      = $(ORFS) NUM_CORES=$(VIEW_THREADS)
 VIEW_STA       = sta -threads $(VIEW_THREADS) -no_init -no_splash -exit
 
@@ -241,17 +241,19 @@ VIEW_NOMINAL := $(SELFTEST_DIR)/views_nominal
 .PHONY: bad-views-derate
 OWN_CHECKS_BAD += views-derate
 
-bad-views-derate:
-	$(MAKE) --no-print-directory -j$(VIEW_JOBS) views $(VIEW_BETWEEN)
-	mkdir -p $(VIEW_NOMINAL)
-	$(call view_corner_env,slow) VIEW_KIND=flat PORT_SWEEP=lines PORT_POINTS=$(VIEW_TABLES)/points_slow.tsv \
-	  PORT_TIMING_OUT=$(VIEW_NOMINAL)/flat_slow.tsv \
+$(VIEW_NOMINAL)/flat_slow.tsv: $(VIEW_TABLES)/points_slow.tsv $(VIEWS_DIR)/dabchick_enc_slow.spef $(VIEW_DATABASE) \
+                               scripts/port_timing.tcl flow/views.sdc
+	mkdir -p $(@D)
+	$(call view_corner_env,slow) VIEW_KIND=flat PORT_SWEEP=lines PORT_POINTS=$< PORT_TIMING_OUT=$@ \
 	  $(VIEW_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/port_timing.tcl RUN_LOG_NAME_STEM=model_nominal_slow \
-	  > $(VIEW_NOMINAL)/flat_slow.log 2>&1 || { tail -5 $(VIEW_NOMINAL)/flat_slow.log; exit 1; }
+	  > $(VIEW_NOMINAL)/flat_slow.log 2>&1 || { tail -5 $(VIEW_NOMINAL)/flat_slow.log; rm -f $@; exit 1; }
 	! grep -q "derate lines" $(VIEW_NOMINAL)/flat_slow.log
+
+bad-views-derate:
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) views $(VIEW_BETWEEN) $(VIEW_NOMINAL)/flat_slow.tsv
 	$(PYTHON) scripts/model_tables.py fill --base $(VIEW_TABLES)/base_slow.lib --points $(VIEW_TABLES)/points_slow.tsv \
 	  --figures $(VIEW_NOMINAL)/flat_slow.tsv --out $(VIEW_NOMINAL)/dabchick_enc_slow.lib
 	cp $(VIEWS_DIR)/dabchick_enc_fast.lib $(VIEW_NOMINAL)/
-	$(EXPECT_FAIL) views-derate "VIEW CHECK FAIL" $(SELFTEST_DIR)/views_derate.log -- \
+	$(EXPECT_FAIL) views-derate "VIEW CHECK FAIL (" $(SELFTEST_DIR)/views_derate.log -- \
 	  $(MAKE) --no-print-directory views-check VIEW_CHECK_LIB_DIR=$(VIEW_NOMINAL) VIEW_CHECK_CORNERS=slow \
 	  VIEWS_CHECK=$(SELFTEST_DIR)/views_check_nominal
