@@ -130,7 +130,7 @@ instance takes it from hold at the fast corner, a later clock at the west
 instance from setup at the slow corner. ``make views-check`` then times
 the pair with each instance's clock in turn later by ``VIEW_PAIR_SKEW``,
 0.28 ns. The table gives the worst chain, the pixel chain in each row,
-from run RUNID (commit COMMITID).
+from run r016 (commit 1bcfb87). The flat figures equal those of r015.
 
 ==========================================  ==========  ==========
 Worst chain slack                           Models      Flat
@@ -618,23 +618,74 @@ a register, and the two differed by 0.4 ps at most.
 
 ``make views-check`` times each model at its index points and at the
 midpoint of every interval of its indexes, and holds it to the flat
-timing within 3%, or within 5 ps where that is more. The floor serves
-figures under 0.167 ns, such as hold times that change sign along a
-table, where 3% would ask for less than the reading of any table gives;
-5 ps is a tenth of the block's 0.05 ns hold uncertainty. At the index
-points the models give the flat figures they were filled from. Between
-them, on the main build of commit 9a759b2 (two lanes), setup and hold were
-within 4.2 ps of flat at every corner, and delays used at most 93% of
-their allowance (31 ps of ``reg_rdata[23]`` at 0.96 pF, fast). Output
+timing within 3%, or within 5 ps where that is more. Both sides are timed
+with the sign-off derates, the flat design on every cell and net and the
+model as section 2.1 gives. The floor serves figures under 0.167 ns, such
+as hold times that change sign along a table, where 3% would ask for less
+than the reading of any table gives; 5 ps is a tenth of the block's
+0.05 ns hold uncertainty. At the index points the models give the flat
+figures they were filled from. Between them, in run r016, setup and hold
+were within 4.0 ps of flat at every corner, and delays used at most 97%
+of their allowance (33 ps of ``reg_rdata[23]`` at 0.96 pF, fast). Output
 transitions between index points are reported but not judged: the flat
 transition at a port bends, or jumps by up to 13 ps at slow, where the
 output driver's load crosses a point of the driver's own Liberty table,
-which a table read by interpolation cannot follow. Of 5,468 such figures
-a corner, 34 (slow), 33 (typ) and 17 (fast) missed the allowance, by up
-to 37 ps (``mbist_rdata[7]`` falling at 0.96 pF, fast: 0.603 ns against
-0.566 ns flat). The mode SDC files are written from the project's
-constraints after the routed tree is loaded, so their port budgets are
-plain numbers.
+which a table read by interpolation cannot follow. Of 5,712 (slow),
+5,536 (typ) and 6,120 (fast) such figures, 33, 34 and 31 missed the
+allowance, by up to 37 ps (``mbist_rdata[7]`` falling at 0.96 pF, fast).
+The models
+of release 1.0, whose check tables were filled without derates, fail
+this check at every corner, with setup up to 202 ps and hold up to
+184 ps short of flat at slow. The mode SDC files are written from the
+project's constraints after the routed tree is loaded, so their port
+budgets are plain numbers.
+
+6.1 Antenna figures
+-------------------
+
+The chip routes its own wires to every pin and checks their antennas
+from the LEF. Each of the 370 signal pins of the LEF view carries the
+figures of its net inside the macro, written from the final database by
+``scripts/lef_antenna.py`` in the forms of LEF 5.8, with areas in um2.
+The table lists them.
+
+===================================  =========================================
+Statement                            Content
+===================================  =========================================
+``ANTENNAPARTIALMETALAREA a LAYER``  union of the net's wires, via enclosures,
+                                     minimum-area patches and pin shapes on
+                                     that layer, one line for each layer
+``ANTENNAPARTIALCUTAREA a LAYER``    union of the net's via cuts on that cut
+                                     layer, one line for each layer
+``ANTENNADIFFAREA a``                diffusion of the output driver and of
+                                     every antenna diode on the net
+``ANTENNAMODEL OXIDE1``              before the gate area, which it governs
+``ANTENNAGATEAREA a``                gate area of every input that the pin
+                                     reaches inside the macro
+===================================  =========================================
+
+The gate and diffusion areas are given once for all layers where the
+macro's wiring from the pin to them stays on the pin's layer and below,
+which holds on all 246 north pins (TopMetal1) and on 89 of the 124 side
+pins (Metal3). On the other 35 side pins the route to the cell climbs to
+Metal4 or Metal5, and the figures are given by layer from the first layer
+that reaches them. Outputs carry no gate area, and ``reg_wdata[30]`` and
+``reg_wdata[31]``, which reach nothing inside, carry only their pin metal.
+No maximum-ratio or side-area statements are written.
+
+``make antenna-check``, part of ``make views-check``, recomputes every
+figure from a DEF of the final database and the kit's LEF files without
+the database's own antenna data, and fails on a pin without figures or on
+any figure more than 1e-6 um2 off. For the 35 pins given by layer it holds
+the top layer's figure to the net's sum and does not trace which layer
+first reaches each gate. The chip's antenna check can rely on these
+figures for the macro's part of each port net. The macro's inner nets
+were repaired and checked by the flow against the kit's rules in the
+technology LEF, and ``check_antennas``, run once by hand on the final
+database of this layout, found no net and no pin violation. The largest metal on a port net is 587 um2
+(``mbist_rdata[63]``, an output), and the largest ratio of metal to gate
+area is on ``mbist_bm[1]`` (5,316, with 4.03 um2 of diodes inside). The
+smallest gate area on a connected input is 0.1092 um2, on 105 inputs.
 
 7. Estimated figures
 ====================

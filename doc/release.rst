@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. release.rst    Release note of dabchick_enc 1.0
+.. release.rst    Release notes of dabchick_enc
 .. ===========================================================================
 
-=========================
-Dabchick-ENC Release 1.0
-=========================
+==========================
+Dabchick-ENC Release Notes
+==========================
 
 1. Design
 =========
@@ -160,3 +160,55 @@ Status.
   databases and the scan chain order are those of r014, byte for byte. Timing equals r014's; the static drop on
   VSS rose from 0.066% to 0.070%, and power from 66.74 to 66.80 mW
   (estimates).
+
+7. Release 1.0.1
+================
+
+Release 1.0.1 is commit 1bcfb87, judged by run r016, a ``make signoff``
+on a clean clone whose build folder began empty (``runs/r016_release.rst``).
+The layout is that of 1.0: the routed database and the netlist of r016
+are equal byte for byte to those of r015, and the GDS and SPEF files
+differ only in their dates. The mode SDC files are unchanged. 1.0.1
+carries new views, checks and notes. The sign-off command's verdict is
+again ``SIGNOFF OPEN`` on TM2.c alone, with 28 checks passed, and every
+figure that it recorded equals r015's. The views check, the own checks
+and all their bad inputs passed. The whole run took 2 hours 21 minutes.
+
+The table lists the views that the chip takes again.
+
+==============================  ==================================================
+File                            Change
+==============================  ==================================================
+``dabchick_enc_CORNER.lib``     setup and hold tables hold the macro's own 5%
+                                derates, and index points lie closer along the
+                                input transitions (integration notes, 2.1 and 6)
+``dabchick_enc.lef``            antenna figures on every signal pin (6.1)
+``dabchick_enc_scan.stil``      new: the scan chains and the shift protocol (3.3)
+==============================  ==================================================
+
+The models must be timed as the integration notes, section 2.1, give:
+the chip's 5% early and late cell-delay derates apply to the model's
+delay arcs, and no check derate applies to the instance. Timed so, two
+abutted instances agree with flat timing within 4 ps on the pixel chain,
+and the tolerated skew between neighbours stays 0.28 ns, with 10 ps of
+hold slack left at fast. The models of 1.0 read 45 ps of hold slack and
+141 ps of setup slack that flat timing of the pair does not have.
+
+The checks below are new, and each is seen to fail on its bad input.
+
+========================  ===============================================================
+Target                    Check
+========================  ===============================================================
+``views-check``           models against flat timing with the sign-off derates on both
+``antenna-check``         the LEF view's antenna figures against the final database
+``scan-sim``              now driven from the STIL view, with every SRAM enable held
+                          low while ``scan_en`` is high (review item R7)
+``sram-tie-check``        every tied SRAM pin of the final netlist at its value (R7)
+``sequence-sim``          the power-up and scan-test sequences of the integration notes
+                          on RTL and the final netlist, one tile compared
+========================  ===============================================================
+
+The sequence runs found three places where the integration notes were
+imprecise, and section 3 now gives the release edges of the configuration
+domain as the runs saw them and the point at which the clocks change
+period in a scan test. No step of the sequences changed in effect.

@@ -32,6 +32,7 @@ r012   9b82c02   ECO             +0.303    0         +0.041    0         0      
 r013   9a759b2   ECO, fill       +0.342    0         +0.071    0         0      1.161        ``r013_working_build.rst``
 r014   707b6b4   sign-off OPEN   +0.342    0         +0.071    0         2      1.161        ``r014_clean_signoff.rst``
 r015   ffd75a4   sign-off OPEN   +0.342    0         +0.071    0         1      1.161        ``r015_release.rst``
+r016   1bcfb87   sign-off OPEN   +0.342    0         +0.071    0         1      1.161        ``r016_release.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
 
 The RTL freeze and the outline derived from ``next`` are recorded in
@@ -49,5 +50,7 @@ the two global density rules that stood open. Run r015 is release 1.0,
 a whole ``make signoff`` from a clean checkout whose build folder began
 empty; its DRC count is the TopMetal2 density rule (TM2.c), listed open
 as a fault of the sign-off command's judgement of a block.
+Run r016 is release 1.0.1, made the same way, with the routed database
+of r015 byte for byte and its DRC count the same TopMetal2 rule.
 ``runs/signoff.csv`` holds the figures that the sign-off command wrote
-in r015 (``make signoff SIGNOFF_ARGS=--record``).
+in r016 (``make signoff SIGNOFF_ARGS=--record``), equal to those of r015.

@@ -23,13 +23,15 @@ that of run r014. Slices in orange (Y), yellow (Co) and purple (Cg),
 shared units in blue, SRAM pin registers in red, macros dark. The routed
 layout of r015 is in `runs/routed.png`.
 
-Release 1.0 is commit ffd75a4 (`doc/release.rst`).
+Release 1.0 is commit ffd75a4 and release 1.0.1 is commit 1bcfb87, with
+the same layout and new views (`doc/release.rst`).
 
 ## Targets and results
 
-Each figure comes from run r015, a `make signoff SIGNOFF_ARGS=--record`
-on a clean clone of commit ffd75a4 whose build folder began empty
-(`runs/r015_release.rst`). The sign-off command's verdict is
+Each figure comes from run r016, a `make signoff SIGNOFF_ARGS=--record`
+on a clean clone of commit 1bcfb87 whose build folder began empty
+(`runs/r016_release.rst`). Its routed database is that of run r015
+(release 1.0) byte for byte, and every sign-off figure equals r015's. The sign-off command's verdict is
 `SIGNOFF OPEN`: every check passes except one global density rule of
 the kit's deck, TopMetal2's (TM2.c), which stands in `signoff/pending`
 as a fault of the command's judgement of a block (`tool:`), with
@@ -38,36 +40,39 @@ off by the command's own verdict.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Setup at slow, func | 9.433 ns, slack >= 0 | +0.342 ns | r015 | `ffd75a4` |
-| Setup at slow, shift | 40 ns, slack >= 0 | +1.664 ns | r015 | `ffd75a4` |
-| Hold at fast, both modes | slack >= 0 | +0.071 ns | r015 | `ffd75a4` |
-| Constrained ports and endpoints, exceptions | pass | pass | r015 | `ffd75a4` |
-| Clock insertion, slow | <= 2.7 ns | 2.087 ns | r015 | `ffd75a4` |
-| Clock skew, slow | <= 0.6 ns | 0.410 ns | r015 | `ffd75a4` |
-| Port-register window, slow | <= 0.4 ns | 0.144 ns | r015 | `ffd75a4` |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over | r015 | `ffd75a4` |
-| Global route overflow, routing violations | 0 | 0, 0 | r015 | `ffd75a4` |
-| Static IR drop, VDD / VSS | <= 2% | 0.078% / 0.070% | r015 | `ffd75a4` |
-| Power, workload run (estimate) | | 66.80 mW | r015 | `ffd75a4` |
-| Cells after synthesis | about 32,000 (ceiling 64,000) | 39,531 | r015 | `ffd75a4` |
-| Standard cells after ECO, without fill and decap | | 57,721, 1.161 mm2 | r015 | `ffd75a4` |
-| Utilization | 53% | 53.0% | r015 | `ffd75a4` |
-| Die and aspect ratio | 1.6 | 2770.08 x 1731.24 um, 1.60006 | r015 | `ffd75a4` |
-| First pass of a tile, worst of the workload run | <= 16,384 cycles | 12,505 cycles | r015 | `ffd75a4` |
-| DRC, kit deck with extra rules | 0 | 0 | r015 | `ffd75a4` |
-| Density, kit deck | global and window rules | Activ 36.38% (min 35%) met; TopMetal2 0% (min 25%) open, `tool:` | r015 | `ffd75a4` |
-| TopMetal2 and TopVia2 left free (own check for TM2.c) | no shape | none | r015 | `ffd75a4` |
-| LVS, equivalence, RTL match, gate-level bench | pass | pass | r015 | `ffd75a4` |
-| Mutants, all / control | 85% / 70% | 100% / 95% | r015 | `ffd75a4` |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | r015 | `ffd75a4` |
-| Own checks and their bad inputs | pass | pass | r015 | `ffd75a4` |
-| Timing models against flat extracted timing | 3% or 5 ps | pass, three corners | r015 | `ffd75a4` |
-| Two abutted instances, setup at slow / hold at fast | slack >= 0 | +5.534 / +0.010 ns flat, +5.675 / +0.055 ns with the models, with 0.28 ns of neighbour skew | r015 | `ffd75a4` |
-| Seam DRC of two abutted instances | 0 markers from the seam | 0 | r015 | `ffd75a4` |
+| Setup at slow, func | 9.433 ns, slack >= 0 | +0.342 ns | r016 | `1bcfb87` |
+| Setup at slow, shift | 40 ns, slack >= 0 | +1.664 ns | r016 | `1bcfb87` |
+| Hold at fast, both modes | slack >= 0 | +0.071 ns | r016 | `1bcfb87` |
+| Constrained ports and endpoints, exceptions | pass | pass | r016 | `1bcfb87` |
+| Clock insertion, slow | <= 2.7 ns | 2.087 ns | r016 | `1bcfb87` |
+| Clock skew, slow | <= 0.6 ns | 0.410 ns | r016 | `1bcfb87` |
+| Port-register window, slow | <= 0.4 ns | 0.144 ns | r016 | `1bcfb87` |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over | r016 | `1bcfb87` |
+| Global route overflow, routing violations | 0 | 0, 0 | r016 | `1bcfb87` |
+| Static IR drop, VDD / VSS | <= 2% | 0.078% / 0.070% | r016 | `1bcfb87` |
+| Power, workload run (estimate) | | 66.80 mW | r016 | `1bcfb87` |
+| Cells after synthesis | about 32,000 (ceiling 64,000) | 39,531 | r016 | `1bcfb87` |
+| Standard cells after ECO, without fill and decap | | 57,721, 1.161 mm2 | r016 | `1bcfb87` |
+| Utilization | 53% | 53.0% | r016 | `1bcfb87` |
+| Die and aspect ratio | 1.6 | 2770.08 x 1731.24 um, 1.60006 | r016 | `1bcfb87` |
+| First pass of a tile, worst of the workload run | <= 16,384 cycles | 12,505 cycles | r016 | `1bcfb87` |
+| DRC, kit deck with extra rules | 0 | 0 | r016 | `1bcfb87` |
+| Density, kit deck | global and window rules | Activ 36.38% (min 35%) met; TopMetal2 0% (min 25%) open, `tool:` | r016 | `1bcfb87` |
+| TopMetal2 and TopVia2 left free (own check for TM2.c) | no shape | none | r016 | `1bcfb87` |
+| LVS, equivalence, RTL match, gate-level bench | pass | pass | r016 | `1bcfb87` |
+| Mutants, all / control | 85% / 70% | 100% / 95% | r016 | `1bcfb87` |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | r016 | `1bcfb87` |
+| Own checks and their bad inputs | pass | pass | r016 | `1bcfb87` |
+| Timing models against flat extracted timing, both with the sign-off derates (5% early and late on cells and nets, the model's as in integration notes 2.1), at every index point and every midpoint between them, three corners | 3% or 5 ps | pass | r016 | `1bcfb87` |
+| Two abutted instances, setup at slow / hold at fast, with 0.28 ns of neighbour skew | slack >= 0 | +5.534 / +0.010 ns flat, +5.531 / +0.014 ns with the models | r016 | `1bcfb87` |
+| Antenna figures of the LEF view against the final database | every signal pin, within 1e-6 um2 | 370 pins | r016 | `1bcfb87` |
+| Scan shift from the STIL view, SRAM enables under `scan_en`, tied SRAM pins | pass | 8 chains, 56 enables low, 1,307 tied bits | r016 | `1bcfb87` |
+| Power-up and scan-test sequences, RTL and final netlist | tile matches | pass | r016 | `1bcfb87` |
+| Seam DRC of two abutted instances | 0 markers from the seam | 0 | r016 | `1bcfb87` |
 
 The sign-off command's min and max RC corners are the kit's nominal
 extraction scaled by 0.88 and 1.12, so the fast and slow wire figures
-are estimates. `runs/signoff.csv` holds the figures recorded by r015.
+are estimates. `runs/signoff.csv` holds the figures recorded by r016.
 
 ## Status
 
@@ -94,18 +99,33 @@ Closed:
   `make bad-stage-repeat` fails on the old tie-net order), and a clean
   clone builds the same database byte for byte (runs r013 to r015).
 - Timing models with tables over input transition and load, each corner
-  written and timed in a session of its own, checked against flat
-  timing at every index point and between them at three corners, and
-  two abutted instances timed with the models and flat, with a
-  tolerated neighbour skew of 0.28 ns (integration notes, section 2.1).
+  written and timed in a session of its own. Their setup and hold tables
+  hold the macro's own 5% derates, and their delay arcs take the chip's
+  (integration notes, section 2.1). They are checked against flat timing
+  with the sign-off derates on both sides, at every index point and
+  between them at three corners, and two abutted instances timed with
+  the models and flat agree within 4 ps on the pixel chain, with a
+  tolerated neighbour skew of 0.28 ns (section 2.2).
+- Antenna figures on every signal pin of the LEF view, from the final
+  database, checked against it by `make antenna-check` (section 6.1).
+- The scan chains as a STIL view, traced from the final netlist and held
+  to the flow's chain list. `make scan-sim` runs its test setup and
+  shift, and fails if an SRAM enable rises while `scan_en` is high.
+  `make sram-tie-check` holds every tied SRAM pin to its value (review
+  item R7).
+- `make sequence-sim` runs the power-up and scan-test sequences of the
+  integration notes on RTL and the final netlist, each with a tile that
+  matches the reference.
 - `make abutment-check` places two instances of the final GDS edge to
   edge and runs the kit's DRC across the seam, in the own checks.
 - The integration notes: pin order, timing between instances, resets
   and test, the SRAM test port, scan chains, power feed, fill and
   density, views and estimates.
-- Release 1.0 at commit ffd75a4 (`doc/release.rst`), judged by run r015
-  from a clean checkout with an empty build folder: `SIGNOFF OPEN`, with
-  only the `tool:` row below open.
+- Release 1.0 at commit ffd75a4, judged by run r015, and release 1.0.1
+  at commit 1bcfb87, judged by run r016 (`doc/release.rst`), each from a
+  clean checkout with an empty build folder: `SIGNOFF OPEN`, with only
+  the `tool:` row below open. 1.0.1 keeps the routed database of 1.0
+  byte for byte.
 
 Open:
 
@@ -119,11 +139,14 @@ Open:
 - The worst setup path (+0.342 ns) runs from `coder_write` in the Co
   slice to the residual buffer's data registers, a select that fans out
   to 64 data bits along 770 um of the macro edge in half a period.
-- The timing models read 45 ps more hold slack and 141 ps more setup
-  slack than flat timing of the pair, because a model's checks carry no
-  derate of the instance's own clock tree. Output transitions are not
-  judged between index points, where the flat value follows the
-  driver's own Liberty table.
+- Output transitions of the timing models are not judged between index
+  points, where the flat value follows the driver's own Liberty table.
+  On the code chain of the abutted pair the models give 25 ps less setup
+  slack at slow than flat, on the safe side, for a cause not traced.
+- The antenna check holds the by-layer figures of 35 side pins only to
+  their sum on the top layer, and no chip-level antenna tool has read
+  the LEF view. Only the shift simulation's own parser has read the
+  STIL view.
 - The slow and fast SPEF files and sign-off's RC corners scale the kit's
   nominal extraction by 1.12 and 0.88, and power uses the activity of a
   simulation without gate delays, so these figures are estimates.
@@ -131,18 +154,15 @@ Open:
   cells at -40 C.
 - The equivalence and RTL checks compare with `scan_en` and `test_mode`
   low. `make scan-sim` shifts a pattern through every chain of the final
-  netlist, and scan capture is neither simulated nor constrained.
-- The tied SRAM BIST pins and the SRAM enables held low under `scan_en`
-  are not covered by a bench run (review item R7).
-- The chain order (`scan_chains.txt`) is written beside the flow's
-  netlists and is not among the hand-off views.
-- The power-up and test-mode sequences of the integration notes are
-  derived from the specification and the RTL, and the bench has not run
-  those exact sequences.
+  netlist, and scan capture is neither simulated nor constrained. Two
+  neighbouring cells swapped in the STIL view shift the same bits, and
+  only the netlist trace of `scan-sim` finds them.
+- The sequence runs drive one instance, so the 16-cycle flush of a row
+  of four is derived, not simulated, and they carry no gate delays.
 - The decap cells add 84,383 instances. On an idle machine the route
-  stage then took 27 minutes against 18, and the ECO 24 against 10, so
-  a whole `make signoff` from an empty build folder took 2 hours 45
-  minutes in run r015.
+  stage then took 27 minutes against 18, and the ECO 24 against 10. A
+  whole `make signoff` from an empty build folder took 2 hours 21
+  minutes in run r016.
 
 ## Use
 
@@ -175,7 +195,10 @@ floorplan and early sign-off checks.
 | `make own-checks-bad` | runs each own check on a bad input, which it must fail   |
 | `make flow-image`, `routed-image` | placed and routed pictures                   |
 | `make views`          | writes the hand-off views into `build/views`             |
-| `make views-check`    | models against flat timing, and an abutted pair          |
+| `make views-check`    | models against flat timing with the sign-off derates, an abutted pair, and the LEF's antenna figures |
+| `make scan-sim`       | test setup and shift of the STIL chain view on the final netlist, SRAM enables watched |
+| `make sram-tie-check` | every tied SRAM pin of the final netlist at its value    |
+| `make sequence-sim`   | the power-up and scan-test sequences of the integration notes, RTL and netlist |
 | `make abutment-check` | two instances of the final GDS edge to edge, DRC across the seam |
 | `make top-layer-check`| the final GDS holds no shape on TopMetal2 or TopVia2, the chip's layers |
 | `make signoff`        | rebuilds what changed to GDS, runs `signoff` and beside it the views check, the own checks and their bad inputs |
@@ -184,10 +207,11 @@ Each stage saves its database and restarts only when the content of its
 inputs changes. `make signoff SIGNOFF_ARGS=--record` also writes the
 run's figures to `runs/signoff.csv`, which the sign-off command compares
 on later runs. The views, the own checks and their bad inputs run
-beside the sign-off command. In run r015 the flow took 92 minutes from an
-empty build folder to the filled GDS on six threads, while another
-sign-off run shared the machine, and the kit's DRC deck took 65 minutes
-of the sign-off command's run of 65 minutes.
+beside the sign-off command in two lines, one for the views and one for
+the other checks. In run r016 the flow took 78 minutes from an empty
+build folder to the filled GDS on six threads, the sign-off command 63
+minutes, 62 of them in the kit's DRC deck, and both side lines finished
+within it.
 
 ## Tools
 
