@@ -91,7 +91,9 @@ Addr     Name          Access  Reset         Fields
 0x04     QUANT_CO      RW      0x0000_0000   as QUANT_Y, for Co
 0x05     QUANT_CG      RW      0x0000_0000   as QUANT_Y, for Cg
 0x06     STATUS        RO                    [0] PENDING
-0x07     VERSION       RO      0xDAB0_0100   design version
+0x07     VERSION       RO      0xDAB0_0101   design version
+0x08     ERROR         RO      0x0000_0000   [5:0] cause bits E6 to E1 (2.3)
+0x09     ERROR_CLEAR   WO      0x0000_0000   [5:0] cause bits that the next copy clears (2.3)
 =======  ============  ======  ============  =====================================================
 
 Bits outside the listed fields read as 0. Field values above their range
@@ -101,16 +103,64 @@ quantizer or a bit count of 7 as 6. A read returns the stored value.
 PENDING reads 1 from the acknowledge of a write to a writable register
 until the settings copy that includes it is complete.
 
+Release 1.0.1 reads 0xDAB0_0100 from VERSION and has neither ERROR nor
+ERROR_CLEAR, so it returns 0 for reads of 0x08 and 0x09, and writes to
+them start no copy.
+
+2.3 Error causes
+----------------
+
+ERROR shows the core's sticky cause bits, one for each error event of
+the specification's section 3.2, with bit n-1 holding En. ERROR_CLEAR
+uses the same bit order. The table names the fields.
+
+===  =====  ==========================================
+Bit  Field  Event
+===  =====  ==========================================
+0    E1     start pixel refused, tile being coded
+1    E2     start pixel refused, ``mbist_en`` high
+2    E3     stray pixel
+3    E4     extra start
+4    E5     misplaced or missing last
+5    E6     SRAM test access dropped
+===  =====  ==========================================
+
+The bits are cleared by a core reset, by a copy with
+``CTRL.CLEAR_ERROR`` at 1, and by a copy whose ERROR_CLEAR mask names
+them, with the rules of the specification's section 3.2.
+
+A write to ERROR_CLEAR sets PENDING and starts a settings copy, as a
+write to CTRL does. The bits of all writes accepted before a copy loads
+its holding register add up (OR), and that copy takes them
+(specification, section 2.4). A write accepted at the loading edge or
+after it stays in the mask, and the copy that its own write requests
+takes it. Reads of ERROR_CLEAR return 0.
+
+Each cause bit crosses to ``cfg_clk`` through its own two-stage
+synchronizer. A read of ERROR accepted at the fourth rising ``cfg_clk``
+edge after the ``clk`` edge that sets a bit, or at any later edge,
+returns that bit as 1 unless a clear has removed it meanwhile. When no
+other bit is set, that ``clk`` edge is the one at which ``flag_error``
+rises. Reads at earlier edges may return 0 or 1 for the bit. The bits
+are independent levels, so one read may show one bit a cycle later than
+another.
+
+While PENDING is 1 for a copy that carries a clear, a read returns each
+bit with its value either before the clear or after it. Once a read has
+returned PENDING at 0, every later read of ERROR returns the bits after
+the clear, together with any cause set since.
+
 3. Flags
 ========
+
+The table states when each flag is high.
 
 =================  ==================================================================
 Flag               High when
 =================  ==================================================================
 flag_tile_free     the instance is enabled, has completed a copy since the last core
                    reset, is idle, is out of reset and ``mbist_en`` is low
-flag_error         an error of the specification's section 3.2 occurred since the
-                   last core reset or error clear
+flag_error         at least one of the core's cause bits (2.3) is set
 =================  ==================================================================
 
 4. Requests that meet
@@ -126,8 +176,10 @@ Register write during a settings copy                  The copy takes the values
                                                        second copy follows with the new ones.
 Register write during a tile                           The register file changes at once, and the core takes
                                                        the values by a copy after the tile ends.
-Start pixel while a tile is in progress                Refused, passed on, E1.
-Start pixel while ``mbist_en`` is high                 Refused, passed on, E2.
+Start pixel while a tile is in progress                Refused, passed on, E1. The tile's other pixels are
+                                                       counted out (specification, section 3.2).
+Start pixel while ``mbist_en`` is high                 Refused, passed on, E2. The tile's other pixels are
+                                                       counted out.
 ``mbist_en`` rises during a tile                       The tile completes. Accesses are dropped with E6.
 Start pixel at the edge that samples ``mbist_en``      Refused, E2.
 high
@@ -141,6 +193,23 @@ Configuration reset during a settings copy             The shadow holds either t
 First cycle after the core reset ends                  A start pixel is refused without error until the first
                                                        copy completes. A test access is taken.
 First cycle after the configuration reset ends         A held request is accepted.
+Cause event and clear at one ``clk`` edge              The bit stays 1, and ``flag_error`` stays high.
+ERROR_CLEAR write during a settings copy               Accepted before the holding register is loaded, its
+                                                       bits join that copy's mask. Accepted at the loading
+                                                       edge or later, they stay in the mask, and the copy
+                                                       that follows clears them.
+ERROR_CLEAR write during a tile                        The mask holds the bits, and the copy after the tile
+                                                       ends clears them, also where they were set after the
+                                                       write.
+Two ERROR_CLEAR writes before one copy                 The copy clears the bits of both writes.
+Write to ERROR                                         Acknowledged, no effect, no copy.
+Read of ERROR while a clear is under way               Each bit reads as before or as after the clear (2.3).
+Read of ERROR in the first cycle after the core reset  Returns 0 (specification, section 2.2).
+ends
+Read of ERROR in the first cycle after the             Returns the bits, also for a request held through the
+configuration reset ends                               reset.
+CLEAR_ERROR at 1 with a mask                           Every bit is cleared, and the same copy uses up the
+                                                       mask.
 Word on the west code chain when a word waits in the   The passing word goes on, and the waiting word takes
 FIFO                                                   the next empty slot.
 =====================================================  ==========================================================

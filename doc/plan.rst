@@ -23,6 +23,9 @@ chains to its east neighbour. Each tile component has its own slice with a
 coefficient buffer and a residual buffer, and a shared code FIFO feeds the
 code chain.
 
+This specification describes release 1.1, which adds an error-cause
+register to release 1.0.1.
+
 2. Clocks, resets and modes
 ===========================
 
@@ -71,6 +74,17 @@ The configuration domain enters reset at the second ``cfg_clk`` edge after
 ``cfg_rst_n`` is sampled low, and leaves it at the second edge after
 ``cfg_rst_n`` is sampled high.
 
+The synchronizers that carry the cause bits of section 3.2 to ``cfg_clk``
+belong to the core domain. The core reset clears them as it reaches
+``cfg_clk``, and the configuration reset leaves them. Counting rising
+``cfg_clk`` edges from the first one that samples ``rst_n`` low (edge 1),
+they are cleared at edge 2, so a read of ERROR accepted at edge 3 or later
+returns 0. No event sets a cause bit before the first copy after the core
+reset completes, so a read accepted in the first ``cfg_clk`` cycle after
+the core reset ends also returns 0. During a configuration reset, events
+still set cause bits, and the first read after the domain leaves reset
+returns them, also when it is a request held through the reset.
+
 The chain stage registers have no reset. An instance in core reset still
 passes both chains with its fixed delay. Its tap takes no pixel and it
 inserts no word.
@@ -86,6 +100,12 @@ Code FIFO              emptied                                 unchanged
 Shadow settings        cleared (instance disabled)             kept
 ``flag_tile_free``     low until a copy completes              unchanged
 ``flag_error``         cleared                                 unchanged
+Cause bits in the      cleared after edge 3                    kept, and events still set them
+core
+ERROR as read          0 from ``cfg_clk`` edge 3               the bits, from the first edge out
+                                                               of reset
+ERROR_CLEAR mask       kept, and taken by the copy that        cleared, and a mask that no copy
+                       follows the reset                       has taken is lost
 Register file          kept                                    restored to defaults
 Copy handshake         restarted, a copy is requested          a started copy completes (2.4)
 ``reg_ack``            unaffected                              low
@@ -116,11 +136,17 @@ moves all writable registers together through a four-phase handshake.
    has left reset since the last copy.
 2. The configuration side loads a holding register from the register file
    and acknowledges. The holding register has no reset, and it is loaded
-   only while the configuration domain is out of reset.
+   only while the configuration domain is out of reset. The ERROR_CLEAR
+   mask returns to 0 at the loading edge.
 3. The core loads the shadow from the holding register at an edge at
    which it is idle and no start pixel stands at the pixel tap, whatever
    that pixel's destination, and withdraws its request. The
    configuration side then withdraws its acknowledge.
+
+The ERROR_CLEAR mask travels in the holding register and the shadow with
+the other settings, and the core applies it, or ``CTRL.CLEAR_ERROR``, to
+the cause bits of section 3.2. Each mask therefore clears its bits once,
+and a later copy clears only bits written to ERROR_CLEAR since.
 
 The acknowledge belongs to the copy and is cleared by the core reset
 only, so a configuration reset cannot cut a copy in half. A configuration
@@ -137,9 +163,10 @@ With the instance idle and no copy in progress, a write acknowledged at a
 ``cfg_clk`` edge is in the shadow within 5 ``cfg_clk`` cycles plus 10
 ``clk`` cycles of that edge, plus one ``clk`` cycle for every start pixel
 of any destination that stands at the pixel tap meanwhile, since the
-shadow load waits out such cycles. A start pixel after that time sees the new
-value. A tile that is started earlier is coded with the old settings,
-because no copy runs during a tile.
+shadow load waits out such cycles. A start pixel after that time sees the
+new value. A tile that is started earlier is coded with the old settings,
+because no copy runs during a tile. The cause bits that a copy clears are
+cleared at the ``clk`` edge after its shadow load.
 
 After a core reset the instance requests a copy by itself, and
 ``flag_tile_free`` rises within 10 ``cfg_clk`` cycles plus 20 ``clk``
@@ -176,27 +203,67 @@ a copy has completed since the last core reset, it is idle, and
 3.2 Errors
 ----------
 
-``flag_error`` is sticky. It is set by the events below, and cleared by a
-core reset or by a settings copy that has ``CTRL.CLEAR_ERROR`` at 1.
+The core keeps one sticky cause bit for each event below. The register
+ERROR shows them, and ``flag_error`` is high while any is set (interface
+description, sections 2.3 and 3).
 
 ======  ====================================================================
 Code    Event (``dest`` equal to the instance's ID, instance enabled)
 ======  ====================================================================
 E1      start pixel refused because a tile is being coded
 E2      start pixel refused because ``mbist_en`` is high
-E3      pixel without ``start`` while no tile is being received
+E3      pixel without ``start`` while no tile is being received or
+        counted out
 E4      ``start`` set on a pixel other than the first of a tile
 E5      ``last`` set on a pixel other than the 4,096th, or clear on it
 E6      SRAM test access dropped because a tile is in progress
 ======  ====================================================================
 
-A refused or stray pixel is passed on and otherwise ignored. E4 and E5
-do not change the framing, so a start pixel that arrives while a tile is
+A refused or stray pixel is passed on and otherwise ignored. A start
+pixel that meets the conditions of both E1 and E2 sets E1. E4 and E5 do
+not change the framing, so a start pixel that arrives while a tile is
 still being received counts as a data pixel of that tile. E1 applies
-once the 4,096th pixel has been taken. ``flag_error`` rises within 16
-``clk`` cycles of the edge that samples the event. A disabled instance ignores all pixels
-without an error, and so does an instance whose first copy after a core
-reset has not yet completed.
+once the 4,096th pixel has been taken. A disabled instance ignores all
+pixels without an error, and so does an instance whose first copy after
+a core reset has not yet completed.
+
+A refused tile is counted out. The 4,095 valid pixels with the
+instance's ``dest`` that follow the refused start pixel are passed on and
+ignored, and none of them sets E3. They are framed as the pixels of a
+taken tile. A start on one of them sets E4 and counts as a pixel of the
+refused tile, so it is not taken, and E5 applies to all 4,096 pixels of
+the refused tile, its refused start pixel included. No pixel with the
+instance's ``dest`` is taken during a count-out, and a start pixel after
+the refused tile's 4,096th pixel is judged as usual. A whole tile refused
+while a tile is being coded therefore sets E1 alone, and a whole tile
+refused while ``mbist_en`` is high sets E2 alone. A count-out ends only
+at its 4,096th pixel or at a core reset. It does not make the instance
+busy, so ``flag_tile_free`` can be high and a settings copy can run
+during it.
+
+A core reset abandons the tile in progress and ends a count-out. The
+abandoned tile's remaining pixels arrive after the reset as pixels
+without ``start``, and they set E3 once the instance listens again, that
+is after its first copy completes.
+
+A cause bit holds its event until it is cleared. A core reset clears
+every bit. A settings copy with ``CTRL.CLEAR_ERROR`` at 1 clears every
+bit, and a copy with CLEAR_ERROR at 0 clears the bits named by its
+ERROR_CLEAR mask (section 2.4). CLEAR_ERROR stays 1 until it is
+rewritten, so while it is set every copy clears all bits. For each bit,
+an event at the same ``clk`` edge as a clear wins, and the bit stays 1. A
+cause bit is set within 16 ``clk`` cycles of the edge that samples its
+event.
+
+Release 1.0.1 has no cause register and no count-out, so the pixels
+that follow a refused start pixel are strays that set E3, E5 does not
+apply to a refused tile, and a start among them is judged as a new start
+pixel. Its ``flag_error`` is cleared only by a core reset or by a copy
+with CLEAR_ERROR at 1. For well-formed traffic, the only change to
+``flag_error`` is that a clear in the middle of a refused tile is no
+longer undone by that tile's pixels. A start pixel among a refused
+tile's pixels, which the earlier release takes when the instance is
+free, now sets E4 and is not taken.
 
 3.3 Code chain
 --------------
@@ -511,7 +578,7 @@ Module                 Instance                                    Function     
 ``pixel_chain``        ``u_pix_chain``                             four stages, tap at stage 2                 no
 ``code_chain``         ``u_code_chain``                            four stages, insertion before stage 4       no
 ``tile_input``         ``u_tile_in``                               ID match, framing, errors, YCoCg-R          no
-``tile_sequencer``     ``u_seq``                                   tile state, slice starts, flags             no
+``tile_sequencer``     ``u_seq``                                   tile state, slice starts, flags, errors     no
 ``component_slice``    ``u_slice_y``, ``_co``, ``_cg``             one component's buffers and engines         per engine
 ``row_lift``           ``u_slice_*/u_row_lift``                    row passes, one coefficient per cycle       yes
 ``column_lane``        ``u_slice_*/u_lane[0..LANES-1]``            column lifting of one column                yes
