@@ -119,8 +119,8 @@ Bit  Field  Event
 ===  =====  ==========================================
 0    E1     start pixel refused, tile being coded
 1    E2     start pixel refused, ``mbist_en`` high
-2    E3     stray pixel
-3    E4     extra start
+2    E3     stray pixel, outside a tile or count-out
+3    E4     start inside a tile being received
 4    E5     misplaced or missing last
 5    E6     SRAM test access dropped
 ===  =====  ==========================================
@@ -176,10 +176,22 @@ Register write during a settings copy                  The copy takes the values
                                                        second copy follows with the new ones.
 Register write during a tile                           The register file changes at once, and the core takes
                                                        the values by a copy after the tile ends.
-Start pixel while a tile is in progress                Refused, passed on, E1. The tile's other pixels are
-                                                       counted out (specification, section 3.2).
-Start pixel while ``mbist_en`` is high                 Refused, passed on, E2. The tile's other pixels are
-                                                       counted out.
+Start pixel while a tile is being received             Taken as a data pixel of that tile, E4.
+Start pixel while a tile is being coded                Refused, passed on, E1, and E5 if ``last`` is set on
+                                                       it. The tile's other pixels are counted out
+                                                       (specification, section 3.2).
+Start pixel while ``mbist_en`` is high                 Refused, passed on, E2, and E5 if ``last`` is set on
+                                                       it. The tile's other pixels are counted out.
+Start pixel during a count-out                         Judged as any start pixel. Taken when the instance is
+                                                       free, which ends the count-out. Refused with E1 or E2
+                                                       otherwise, and the count-out starts again at that
+                                                       pixel. No E4.
+Settings copy during a count-out                       Runs. After a disable and enable or a change of ID,
+                                                       the next start pixel is taken when the instance is
+                                                       free. Pixels without ``start`` for the new ID are
+                                                       counted out until the count-out ends.
+Core reset during a count-out                          The count-out ends. The refused tile's remaining
+                                                       pixels set E3 once the first copy completes.
 ``mbist_en`` rises during a tile                       The tile completes. Accesses are dropped with E6.
 Start pixel at the edge that samples ``mbist_en``      Refused, E2.
 high

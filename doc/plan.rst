@@ -214,7 +214,7 @@ E1      start pixel refused because a tile is being coded
 E2      start pixel refused because ``mbist_en`` is high
 E3      pixel without ``start`` while no tile is being received or
         counted out
-E4      ``start`` set on a pixel other than the first of a tile
+E4      ``start`` set on a pixel while a tile is being received
 E5      ``last`` set on a pixel other than the 4,096th, or clear on it
 E6      SRAM test access dropped because a tile is in progress
 ======  ====================================================================
@@ -227,19 +227,29 @@ once the 4,096th pixel has been taken. A disabled instance ignores all
 pixels without an error, and so does an instance whose first copy after
 a core reset has not yet completed.
 
-A refused tile is counted out. The 4,095 valid pixels with the
-instance's ``dest`` that follow the refused start pixel are passed on and
-ignored, and none of them sets E3. They are framed as the pixels of a
-taken tile. A start on one of them sets E4 and counts as a pixel of the
-refused tile, so it is not taken, and E5 applies to all 4,096 pixels of
-the refused tile, its refused start pixel included. No pixel with the
-instance's ``dest`` is taken during a count-out, and a start pixel after
-the refused tile's 4,096th pixel is judged as usual. A whole tile refused
-while a tile is being coded therefore sets E1 alone, and a whole tile
-refused while ``mbist_en`` is high sets E2 alone. A count-out ends only
-at its 4,096th pixel or at a core reset. It does not make the instance
-busy, so ``flag_tile_free`` can be high and a settings copy can run
-during it.
+A refused tile is counted out. The valid pixels with the instance's
+``dest`` and ``start`` clear that follow the refused start pixel, up to
+the refused tile's 4,096th pixel, are passed on and ignored, and none of
+them sets E3. E5 applies to them as to the pixels of a taken tile, and
+to the refused start pixel when ``last`` is set on it. A whole tile
+refused while a tile is being coded therefore sets E1 alone, and a whole
+tile refused while ``mbist_en`` is high sets E2 alone.
+
+A start pixel that arrives while no tile is being received is judged in
+the same way whether or not a count-out is running. It is taken when the instance is free, which ends a running
+count-out. Otherwise it is refused with E1 or E2, and the count-out
+starts again with that pixel as the first of a new refused tile. Such a
+start pixel never sets E4, which applies only while a tile is being
+received. A count-out therefore ends at the refused tile's 4,096th pixel,
+at a start pixel or at a core reset.
+
+A count-out does not make the instance busy, so ``flag_tile_free`` can be
+high and a settings copy can run during it. A refused tile that is cut
+short, or a copy that disables the instance or changes its ID during a
+count-out, never costs the next tile, because that tile's start pixel is
+taken when the instance is free. After a change of ID, pixels without
+``start`` for the new ID are counted out until the count reaches 4,096 or
+a start pixel arrives.
 
 A core reset abandons the tile in progress and ends a count-out. The
 abandoned tile's remaining pixels arrive after the reset as pixels
@@ -255,15 +265,13 @@ an event at the same ``clk`` edge as a clear wins, and the bit stays 1. A
 cause bit is set within 16 ``clk`` cycles of the edge that samples its
 event.
 
-Release 1.0.1 has no cause register and no count-out, so the pixels
-that follow a refused start pixel are strays that set E3, E5 does not
-apply to a refused tile, and a start among them is judged as a new start
-pixel. Its ``flag_error`` is cleared only by a core reset or by a copy
-with CLEAR_ERROR at 1. For well-formed traffic, the only change to
-``flag_error`` is that a clear in the middle of a refused tile is no
-longer undone by that tile's pixels. A start pixel among a refused
-tile's pixels, which the earlier release takes when the instance is
-free, now sets E4 and is not taken.
+Release 1.0.1 has no cause register and no count-out. The pixels that
+follow a refused start pixel are strays that set E3, and E5 does not
+apply to a refused tile. Its ``flag_error`` is cleared only by a core
+reset or by a copy with CLEAR_ERROR at 1. Both releases judge every start
+pixel by the same rule, so they take the same tiles. For well-formed
+traffic, the only change to ``flag_error`` is that a clear in the middle
+of a refused tile is no longer undone by that tile's pixels.
 
 3.3 Code chain
 --------------
