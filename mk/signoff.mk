@@ -33,13 +33,15 @@ own-checks: eco
 	echo "OWN CHECKS PASS"
 
 # The flow rebuilds what changed up to the ECO, then the sign-off command
-# judges the result. The hand-off views, the own checks and their bad
+# judges the result. Release 1.1 is built on that database beside it, and
+# signed off with its own checks once built (mk/release_1_1.mk). The hand-off views, the own checks and their bad
 # inputs run beside it in two lines, whatever its verdict, and their output
 # is printed once the command has finished. One line checks the views and
 # then the bad inputs that read them, the other runs the own checks and
 # the remaining bad inputs. The files that both lines read are made first,
 # and the flat timing of the views and of their bad input side by side.
 SIGNOFF_SIDE_LOG  ?= $(CURDIR)/$(BUILD)/signoff/side_checks.log
+SIGNOFF_RELEASE_LOG ?= $(CURDIR)/$(BUILD)/signoff/release_1_1.log
 SIGNOFF_VIEW_BADS := views-check views-derate
 
 signoff: eco
@@ -60,8 +62,10 @@ signoff: eco
 	  wait $$views_pid || side=1; \
 	  cat $(SIGNOFF_SIDE_LOG).views; \
 	  exit $$side ) > $(SIGNOFF_SIDE_LOG) 2>&1 & side_pid=$$!; \
+	$(MAKE) --no-print-directory signoff-1-1 > $(SIGNOFF_RELEASE_LOG) 2>&1 & release_pid=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	wait $$side_pid || status=1; \
-	cat $(SIGNOFF_SIDE_LOG); \
-	grep -h "^VIEWS CHECK\|^OWN CHECKS" $(SIGNOFF_SIDE_LOG); \
+	wait $$release_pid || status=1; \
+	cat $(SIGNOFF_SIDE_LOG) $(SIGNOFF_RELEASE_LOG); \
+	grep -h "^VIEWS CHECK\|^OWN CHECKS\|^SIGNOFF" $(SIGNOFF_SIDE_LOG) $(SIGNOFF_RELEASE_LOG); \
 	exit $$status

@@ -1,0 +1,249 @@
+# ============================================================================
+# eco_functional.tcl    Functional patch placed and routed in the database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_start.odb 6_start.sdc
+
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set reports $::env(REPORTS_DIR)
+
+# ----------------------------------------------------------------------------
+# Timing before
+# ----------------------------------------------------------------------------
+
+read_spef $::env(RESULTS_DIR)/6_start.spef
+puts "ECO before:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+                                    [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+# ----------------------------------------------------------------------------
+# Fill cells out
+# ----------------------------------------------------------------------------
+
+# Fill cells go back after routing wherever no new cell took their place.
+# Decap cells stay and are not moved, so new cells find room in the gaps.
+set fill {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_fill_* $master]} {
+    lappend fill [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
+puts "ECO: [llength $fill] fill cells taken out"
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+source $::env(ECO_PATCH_TCL)
+
+proc eco_legalize {block start} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name]} {
+      $inst setPlacementStatus [lindex [dict get $start $name] 3]
+    }
+  }
+}
+
+eco_legalize $block $start
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Only new cells and the nets of the patch may change. Every other cell and
+# net is kept from the repair, so no start cell is resized or moved.
+set patch_nets [dict create]
+foreach name $eco_touched {
+  dict set patch_nets $name 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set patch_nets [$net getName] 1
+      }
+    }
+  }
+}
+# Cells on those nets may be sized or buffered, and are counted as resized.
+proc eco_keep {block start patch_nets value} {
+  set cells 0
+  set nets 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set open 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $patch_nets [$net getName]]} {
+        set open 1
+        break
+      }
+    }
+    if {!$open} {
+      $inst setDoNotTouch $value
+      incr cells
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $patch_nets [$net getName]]} {
+      $net setDoNotTouch $value
+      incr nets
+    }
+  }
+  return [list $cells $nets]
+}
+lassign [eco_keep $block $start $patch_nets 1] kept_cells kept_nets
+puts "ECO: $kept_cells cells and $kept_nets nets kept, [dict size $patch_nets] nets open to repair"
+
+estimate_parasitics -placement
+puts "ECO placed:"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin 15 -cap_margin 15 -verbose
+# Sign-off scales the fast corner's capacitance by 0.88 with a 5% derate,
+# so hold is repaired to 0.08 ns to keep 0.05 ns there.
+repair_timing -hold -hold_margin 0.08 -verbose
+eco_legalize $block $start
+check_placement -verbose
+eco_keep $block $start $patch_nets 0
+puts "ECO repaired:"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+
+# A net keeps its wires unless the patch changed its pins or one of its
+# cells is new, resized or moved.
+set moved 0
+set resized 0
+set added 0
+set touched [dict create]
+foreach name $eco_touched {
+  dict set touched $name 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name]} {
+    lassign [dict get $start $name] master location orient
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
+        && $orient eq [$inst getOrient]} {
+      continue
+    }
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } else {
+      incr moved
+    }
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: $added cells added, $resized resized, $moved moved, $rerouted nets lose their wires"
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing and antennas
+# ----------------------------------------------------------------------------
+
+set route_args [list -output_drc [file join $reports eco_1_1_route_drc.rpt] -verbose 1]
+detailed_route {*}$route_args
+
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  eco_legalize $block $start
+  detailed_route {*}$route_args
+  incr round
+}
+if {[check_antennas -report_file [file join $reports eco_1_1_antennas.log]]} {
+  utl::error FLW 952 "Antenna violations remain after the ECO."
+}
+
+# ----------------------------------------------------------------------------
+# Fill cells back
+# ----------------------------------------------------------------------------
+
+# The fill placement fills every gap again. Gaps that the patch left alone
+# get the cells that they had, and each of those takes back its old name.
+filler_placement $::env(FILL_CELLS)
+set returned 0
+set old_fill [dict create]
+foreach entry $fill {
+  lassign $entry name master x y orient
+  dict set old_fill [list $master $x $y $orient] $name
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_fill_* $master]} {
+    continue
+  }
+  set key [list $master {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $old_fill $key]} {
+    continue
+  }
+  set name [dict get $old_fill $key]
+  if {[$inst getName] ne $name && [$block findInst $name] eq "NULL"} {
+    $inst rename $name
+  }
+  if {[$inst getName] eq $name} {
+    incr returned
+  }
+}
+puts "ECO: $returned of [llength $fill] fill cells back in place, [expr {[llength $fill] - $returned}] replaced around the patch"
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
