@@ -95,3 +95,63 @@ pins fit their edges. At two lanes the level-2 and level-3 passes still
 fit under the 3,072 cycles of level-1 coding, a core of at least 2,375
 um holds, the 246 north pins fit the tracks over the north macros, and
 the falling-edge mask registers keep about 4 ns of hold margin.
+
+3. Release 1.1
+==============
+
+The error-cause register of release 1.1 was reviewed twice. The plan's
+form of it was worked through in operation, at resets, clears and mode
+changes (items U1 to U4). The built change was then read again in its
+RTL, with cases simulated on throwaway benches of the whole macro and of
+the sequencer alone, 200,000 random edges against a reference of set,
+clear and mask (items V1 to V5). The table below gives each finding with
+its fix and the testbench run or sign-off check that covers it.
+
+=====  ===========================================  ========  ==========================================  ======================
+Item   Failing case                                 Severity  Fix                                         Covered by
+=====  ===========================================  ========  ==========================================  ======================
+U1     Every refused tile also sets E3, once for    high      The tile input counts out a refused tile,   ``countout`` (a whole
+       each of its 4,095 following pixels, so a               whose pixels without start set no E3        tile refused while
+       driver takes the source for faulty                     (specification 3.2)                         busy gives E1 alone,
+                                                                                                          under test E2 alone)
+U2     Synchronizers on the configuration reset     medium    The synchronizers take the core reset as    ``error_resets``
+       return 0 in the first read after a                     it reaches ``cfg_clk`` (``copy_rst_n``),    (each reset alone,
+       configuration reset alone, and keep the                never ``cfg_rst_n``                         first read after
+       bits for about 49 ns after a core reset                                                            each)
+U3     The only clear erases causes that the        medium    Write-only mask ERROR_CLEAR, cleared once   ``error_clears``
+       driver has not read, and repeats on every              by the copy that takes it; CLEAR_ERROR      (cause between read
+       copy                                                   keeps its meaning (interface 2.3)           and clear kept,
+                                                                                                          second copy clears
+                                                                                                          nothing)
+U4     A clear that wins over a set breaks          medium    For each bit a set wins over a clear at     ``error_causes``
+       ``flag_error`` as the OR of the bits                   the same edge, and ``flag_error`` takes     (event and clear on
+                                                              the OR of the next bits                     one edge)
+V1     A count-out that its own 4,096th pixel       high      A start pixel ends a count-out and is       ``countout`` (a
+       does not end (a refused tile cut short, a              judged as in release 1.0.1, so which        refused tile cut
+       disable or an ID change meanwhile) refuses             tiles are taken is unchanged                short, next tile
+       and loses the next tile                                                                            taken cleanly)
+V2     ``flag_tile_free`` is high during a          medium    Fixed with V1: a start pixel while free is  ``countout``
+       count-out while a start pixel would be                 taken, so the flag holds again
+       refused
+V3     The documents state one change to            low       With V1 only that change remains. The       specification 3.2,
+       ``flag_error``, but tile acceptance                    requests that meet gain the count-out and   interface 4
+       changed too, and the table of requests                 register cases
+       that meet lacks the new cases
+V4     The six shadow flops of the clear mask are   low       Not taken. The mask stays in the shadow,    sign-off
+       not needed, since the holding register is              so the one qualified crossing of the        ``crossings``
+       stable at ``copy_done``                                holding register keeps its structure
+V5     Stitching the new flops at the chain ends    low       Not taken, since the plan puts them at the  sign-off ``slack``
+       gives two ``scan_out`` pins new port                   chain ends. Both new port registers are     (both modes),
+       registers, and one ``clk`` chain grows                 timed in both modes, and the longest        ``scan-sim``
+       from 1,385 to 1,402 flops                              chain sets 17 more shift cycles
+=====  ===========================================  ========  ==========================================  ======================
+
+The second review also found these points to hold, by simulation unless
+marked: ``flag_error`` equals the OR of the bits after every edge; a
+refused tile interleaved with another destination is counted out; a core
+reset ends a count-out, and its pixels then set E3 after the first copy;
+a mask written at the holding register's loading edge is cleared by the
+copy that follows; a read accepted at the fourth ``cfg_clk`` edge after
+``flag_error`` rises returns the bit, one edge inside the bound in
+simulation, and by reasoning against the 9.433 ns crossing bound; and a
+read after one that returns PENDING at 0 sees the bits after the clear.

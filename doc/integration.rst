@@ -271,21 +271,26 @@ synchronizer's first stage, which samples a reset port or the other
 clock, is stitched just ahead of its second stage, so no chain ends on
 one.
 
-The table lists the chains of run r015 (commit ffd75a4), 9,938 flops in
-all, as its ECO results give them; they equal those of run r014. Registers are
-named as in the RTL.
+The table lists the chains of release 1.1, 9,979 flops in all, as the
+results of its ECO give them (run r017). Registers are named as in the
+RTL. Release 1.1 stitches its 42 new flops at the ends of chain 2 (18 on
+``clk``) and chain 7 (24 on ``cfg_clk``), each cause bit's first stage
+just ahead of its second, and drops ``u_tile_in.error`` from chain 2.
+Releases 1.0 and 1.0.1 have 1,385 flops on chain 2, ending at
+``u_mbist.slice_wdata[190]``, and 244 on chain 7, ending at
+``u_cfg_rst_sync.stage2``.
 
 =====  =======  =====  =======  ==================================  ==================================
 Chain  Clock    Flops  Falling  First flop, falling edge            Last flop, rising edge
 =====  =======  =====  =======  ==================================  ==================================
 0      clk      1,385  100      u_slice_y.u_resid_ram.addr_q[7]     u_slice_y.u_resid_ram.rdata[0]
 1      clk      1,385  100      u_slice_y.u_resid_ram.wdata_q[58]   u_mbist.wdata_q[43]
-2      clk      1,385  99       u_slice_y.u_resid_ram.wdata_q[59]   u_mbist.slice_wdata[190]
+2      clk      1,402  99       u_slice_y.u_resid_ram.wdata_q[59]   u_tile_in.discarding
 3      clk      1,385  99       u_slice_co.u_resid_ram.wdata_q[28]  u_slice_co.u_resid_ram.rdata[44]
 4      clk      1,385  99       u_slice_co.u_resid_ram.wdata_q[53]  u_mbist.mbist_rdata[32]
 5      clk      1,385  99       u_slice_cg.u_resid_ram.wdata_q[20]  u_mbist.mbist_rdata[39]
 6      clk      1,384  99       u_slice_cg.u_resid_ram.wdata_q[36]  u_slice_cg.u_resid_ram.rdata[25]
-7      cfg_clk  244    0        u_cfg.reg_rdata[16], rising edge    u_cfg_rst_sync.stage2
+7      cfg_clk  268    0        u_cfg.reg_rdata[16], rising edge    g_error_sync[0].u_error_sync.q
 =====  =======  =====  =======  ==================================  ==================================
 
 The chains are delivered as a STIL view, ``dabchick_enc_scan.stil``,
