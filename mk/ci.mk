@@ -29,4 +29,4 @@ ci-formal: formal formal-bad
 # The bench with its monitor of the coefficient buffers, and its probes
 ci-sim: sim sim-probes
 
-ci: model-test signoff-function ci-sim ci-x-check ci-formal flow-ci ci-floorplan ci-early
+ci: model-test signoff-function signoff-function-1-1 ci-sim ci-x-check ci-formal flow-ci ci-floorplan ci-early

@@ -176,3 +176,8 @@ eco-image:
 	  openroad -threads 1 -no_init -no_splash -exit flow/eco_cells.tcl > $(ECO11_WORK)/new_cells.log 2>&1
 	FLOW_GDS=$(ECO11_RESULTS)/6_final.gds ECO_CELLS=$(ECO11_WORK)/new_cells.txt \
 	FLOW_IMAGE=$(ECO11_WORK)/eco_area.png klayout -b -r flow/eco_image.py
+
+# Function checks of the sign-off command on the patched sources, for CI
+.PHONY: signoff-function-1-1
+signoff-function-1-1: eco-source
+	signoff run signoff/dabchick_enc_1_1.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/function_1_1 -j 8
