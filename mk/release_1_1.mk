@@ -169,11 +169,13 @@ signoff-1-1: release-1-1
 	exit $$status
 
 # Picture of the changed area from the ECO's GDS, without a flow run under it
-.PHONY: eco-image
-eco-image:
+.PHONY: eco-image eco-cells eco-paths
+eco-cells:
 	ECO_DATABASE=$(ECO11_RESULTS)/6_final.odb ECO_START_DUMP=$(ECO11_WORK)/start.tsv \
 	ECO_CELLS=$(ECO11_WORK)/new_cells.txt \
 	  openroad -threads 1 -no_init -no_splash -exit flow/eco_cells.tcl > $(ECO11_WORK)/new_cells.log 2>&1
+
+eco-image: eco-cells
 	FLOW_GDS=$(ECO11_RESULTS)/6_final.gds ECO_CELLS=$(ECO11_WORK)/new_cells.txt \
 	FLOW_IMAGE=$(ECO11_WORK)/eco_area.png klayout -b -r flow/eco_image.py
 
@@ -181,3 +183,18 @@ eco-image:
 .PHONY: signoff-function-1-1
 signoff-function-1-1: eco-source
 	signoff run signoff/dabchick_enc_1_1.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/function_1_1 -j 8
+
+# Worst setup path at slow and worst hold path at fast through the new
+# cells, with the parasitics of the ECO's sign-off run, for the run record
+eco-paths: eco-cells
+	@for run in "slow_1p08V_125C slow_1p08V_125C max" "fast_1p32V_m40C fast_1p32V_m55C min"; do \
+	  set -- $$run; \
+	  ECO_PATHS_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$1.lib $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_$$2.lib)" \
+	  ECO_PATHS_DATABASE=$(ECO11_RESULTS)/6_final.odb ECO_PATHS_SPEF=$(ECO11_OUT)/parasitics/$$1.spef \
+	  ECO_PATHS_SDC=constraints/func.sdc ECO_PATHS_CELLS=$(ECO11_WORK)/new_cells.txt ECO_PATHS_CHECK=$$3 \
+	    openroad -threads 4 -no_init -no_splash -exit flow/eco_paths.tcl > $(ECO11_WORK)/paths_$$3.txt 2>&1 \
+	    || { tail -5 $(ECO11_WORK)/paths_$$3.txt; exit 1; }; \
+	  grep -q "^ECO PATHS: worst path of the design" $(ECO11_WORK)/paths_$$3.txt \
+	    || { echo "eco-paths: report of $$3 incomplete"; exit 1; }; \
+	  echo "eco-paths: $(ECO11_WORK)/paths_$$3.txt"; \
+	done
