@@ -198,3 +198,11 @@ eco-paths: eco-cells
 	    || { echo "eco-paths: report of $$3 incomplete"; exit 1; }; \
 	  echo "eco-paths: $(ECO11_WORK)/paths_$$3.txt"; \
 	done
+
+# The patch's equivalence proof on a bad input: two small netlists whose
+# unequal pairs must stay unproven (scripts/eco_proof_bad.py)
+.PHONY: bad-eco-proof
+bad-eco-proof:
+	$(PYTHON) scripts/eco_proof_bad.py $(firstword $(ECO11_LIBERTY)) $(CURDIR)/$(BUILD)/selftest/eco_proof
+
+OWN_CHECKS_BAD += eco-proof
