@@ -212,3 +212,118 @@ The sequence runs found three places where the integration notes were
 imprecise, and section 3 now gives the release edges of the configuration
 domain as the runs saw them and the point at which the clocks change
 period in a scan test. No step of the sequences changed in effect.
+
+8. Release 1.1
+==============
+
+Release 1.1 adds the error-cause register ERROR at address 0x08, the
+write-only clear mask ERROR_CLEAR at 0x09 and the count-out of refused
+tiles, and VERSION reads 0xDAB0_0101 (specification, sections 2.2, 2.4
+and 3.2; interface description, sections 2.3 and 4). ``flag_error`` is
+the OR of the six cause bits and keeps its timing. For well-formed
+traffic its one change is that a clear in the middle of a refused tile
+is no longer undone by that tile's pixels. Both releases take the same
+tiles.
+
+1.1 is a functional ECO on the routed database of 1.0.1. Ports, pins,
+pin order, outline, macros, power grid and the placement of every cell
+that it keeps are those of 1.0.1; the sign-off command's ``frozen``
+check holds the database to them, with the 82 removed cells named in
+``signoff/dabchick_enc_1_1.frozen.toml``. The sources of 1.0.1 stay as
+they are, and ``eco/release_1_1.patch`` holds the changes to the RTL,
+the model and the benches, which the build applies to a copy.
+
+8.1 Build
+---------
+
+``make signoff`` builds 1.0.1 and then 1.1 on it, and runs the sign-off
+command on both side by side (``signoff/dabchick_enc.toml`` and
+``signoff/dabchick_enc_1_1.toml``). The steps of 1.1 have targets of
+their own.
+
+========================  =============================================  ==================================
+Target                    Step                                           Output
+========================  =============================================  ==================================
+``eco-source``            the patch applied to a copy of the sources     ``build/eco/source``
+``eco-synth``             the flow's synthesis of the patched RTL        ``build/flow/results/.../eco_1_1``
+``eco-patch``             netlists compared, matches proved, dead        ``build/eco/work/patch.tcl``,
+                          logic swept, scan flops stitched               ``patch.json``, ``scan_chains.txt``
+``eco-layout``            placement in free space, repair of the         ``eco_1_1/6_final.odb``,
+                          patch's nets, incremental routing, fill, GDS   ``6_final.gds``
+``checks-1-1``            own checks and views in the copy               ``build/eco/checks``
+``signoff-1-1``           the sign-off command and the checks beside it  ``build/signoff/release_1_1``
+``eco-image``             picture of the changed area                    ``build/eco/work/eco_area.png``
+``eco-paths``             worst paths through the new cells              ``build/eco/work/paths_*.txt``
+========================  =============================================  ==================================
+
+8.2 Views the chip takes again
+------------------------------
+
+``make checks-1-1`` writes the views of 1.1 into
+``build/eco/checks/views``.
+
+==============================  ==================================================
+File                            Change from 1.0.1
+==============================  ==================================================
+``dabchick_enc.gds``            214 new cells, 82 removed, 664 fill and decap
+                                cells replaced around them, their routing
+``dabchick_enc.v``              the patched netlist
+``dabchick_enc_CORNER.lib``     timing models of the ECO's database
+``dabchick_enc_CORNER.spef``    parasitics of the ECO's database
+``dabchick_enc_func.sdc``,      the pin lists of the two reset-bypass exceptions
+``dabchick_enc_shift.sdc``      hold the 42 new flops; budgets unchanged
+``dabchick_enc_scan.stil``      chain 2 has 1,402 flops and chain 7 has 268
+                                (integration notes, section 3.3)
+``scan_chains.txt``             the chain order of the ECO, in its results folder
+==============================  ==================================================
+
+The LEF view is equal to 1.0.1's byte for byte, antenna figures
+included, and so are the pin order file, the outline and the power
+feed. The integration notes change only in the chain table. A driver
+reads ERROR to tell the causes apart and writes ERROR_CLEAR to clear
+the causes it has read (interface description, section 2.3).
+
+8.3 Sign-off
+------------
+
+Run r017, ``make signoff`` on a clean clone of commit da57530 with an
+empty build folder (``runs/r017_release_1_1.rst``), rebuilt 1.0.1 with
+every recorded figure equal to r016's and the verdict ``SIGNOFF OPEN``
+on TM2.c alone. It gave 1.1 ``SIGNOFF FAIL``: ``drc`` failed on the
+same TopMetal2 rule, whose pending row then named only the
+configuration of 1.0.1, and ``goals`` is open on ``nets_rerouted``
+(549 against the goal of 400). Commit 310b7a7 adds the TopMetal2 row
+for 1.1, and run r018 repeated the command in the same clone.
+
+=================================  =================  =================
+Figure                             1.0.1, r017        1.1, r017
+=================================  =================  =================
+Setup, slow, func                  +0.342 ns          +0.302 ns
+Setup, slow, shift                 +1.664 ns          +1.646 ns
+Hold, fast, both modes             +0.071 ns          +0.061 ns
+Clock insertion / skew, slow       2.087 / 0.410 ns   2.088 / 0.410 ns
+Clock-pin slew, typical            90.8 ps            117.9 ps
+Power, workload run (estimate)     66.80 mW           67.00 mW
+Placed standard cells              57,721             57,853
+Registers                          9,938              9,979
+Cells added / removed / moved      n/a                211 / 82 / 0
+Cells resized / nets rerouted      n/a                0 / 549
+=================================  =================  =================
+
+The margins of 1.0.1 are not all kept. The record gives each loss with
+its path and cause: 40 ps of setup at slow from two nets that the
+router moved beside the new wires, 10 ps of hold at fast from two new
+flops on the capture leaf of ``scan_in[7]``'s path, 27 ps of clock-pin
+slew from five new ``cfg_clk`` flops on a leaf 650 um away, and 4 ps of
+hold margin between abutted instances, whose cause was not traced. All
+stay within the specification's limits.
+
+8.4 Open items of 1.1
+---------------------
+
+* ``dabchick_enc-1_1:goals:nets_rerouted``: 549 nets against the goal of
+  400, which left out the removed nets and the router's moves.
+* ``dabchick_enc-1_1:drc:rule/TM2.c`` (``tool:``), as for 1.0.1 (section 5).
+* The cause bits' crossing is checked for structure by the sign-off
+  command and for timing by the bench's read-latency runs; no proof
+  covers the bound of four ``cfg_clk`` edges.
