@@ -33,6 +33,9 @@ r013   9a759b2   ECO, fill       +0.342    0         +0.071    0         0      
 r014   707b6b4   sign-off OPEN   +0.342    0         +0.071    0         2      1.161        ``r014_clean_signoff.rst``
 r015   ffd75a4   sign-off OPEN   +0.342    0         +0.071    0         1      1.161        ``r015_release.rst``
 r016   1bcfb87   sign-off OPEN   +0.342    0         +0.071    0         1      1.161        ``r016_release.rst``
+r017   da57530   1.0.1 OPEN      +0.342    0         +0.071    0         1      1.161        ``r017_release_1_1.rst``
+r017   da57530   1.1 FAIL        +0.302    0         +0.061    0         1      1.165        ``r017_release_1_1.rst``
+r018   310b7a7   1.0.1 OPEN      +0.342    0         +0.071    0         1      1.161        ``r017_release_1_1.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
 
 The RTL freeze and the outline derived from ``next`` are recorded in
@@ -52,5 +55,13 @@ empty; its DRC count is the TopMetal2 density rule (TM2.c), listed open
 as a fault of the sign-off command's judgement of a block.
 Run r016 is release 1.0.1, made the same way, with the routed database
 of r015 byte for byte and its DRC count the same TopMetal2 rule.
+Run r017 is a whole ``make signoff`` from a clean checkout whose build
+folder began empty, which rebuilt release 1.0.1 with every recorded
+figure equal to r016's and built release 1.1 on it as a functional ECO;
+its two rows are the two sign-off configurations. The DRC count of 1.1
+is the same TopMetal2 rule, which failed there because its pending row
+named only the configuration of 1.0.1. Run r018 is the same command in
+the same clone at commit 310b7a7, with its flow stages up to date; its
+sign-off run of 1.1 was killed for lack of memory and has no row.
 ``runs/signoff.csv`` holds the figures that the sign-off command wrote
-in r016 (``make signoff SIGNOFF_ARGS=--record``), equal to those of r015.
+in r018 for 1.0.1 and in r017 for 1.1 (``SIGNOFF_ARGS=--record``).

@@ -256,9 +256,23 @@ that bench. Lines and branches are covered in full.
 8. r018: the same command at commit 310b7a7
 ===========================================
 
-See the README and ``runs/index.rst`` for the verdicts of r018, which
-adds the TopMetal2 pending row for 1.1, the bench of b50fb9d and the
-bad input of the proof.
+Run r018 repeated ``make signoff SIGNOFF_ARGS=--record`` in the clone
+of r017 after a pull to commit 310b7a7, which adds the TopMetal2 pending
+row for 1.1, the bench of b50fb9d, the bad input of the proof and the
+CI and report targets. The flow stages of both releases were up to
+date; only the patched copy of the sources was made again, since the
+patch had changed in the bench alone. It ran from 03:44 to 05:01 UTC.
+
+* 1.0.1: ``SIGNOFF OPEN`` on TM2.c alone, 28 checks passed, every figure
+  equal to r017's (DRC 4,565 s).
+* Both side lines passed: the views check with the pair, the own checks
+  and all their bad inputs for 1.0.1 (``make bad-eco-proof`` among
+  them), and the own checks and views check of 1.1.
+* 1.1: the sign-off command was killed by the kernel's out-of-memory
+  handler about 24 minutes into its run (a Python process of 11 GB),
+  while a nice-level CI run of the same commit shared the 47 GB machine
+  with both sign-off runs and their side lines. Its checks passed up to
+  then, ``frozen`` and ``goals`` not yet judged.
 
 9. Run time
 ===========

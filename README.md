@@ -24,7 +24,17 @@ shared units in blue, SRAM pin registers in red, macros dark. The routed
 layout of r015 is in `runs/routed.png`.
 
 Release 1.0 is commit ffd75a4 and release 1.0.1 is commit 1bcfb87, with
-the same layout and new views (`doc/release.rst`).
+the same layout and new views (`doc/release.rst`). Release 1.1 adds an
+error-cause register (ERROR at 0x08, the clear mask ERROR_CLEAR at 0x09)
+and the count-out of refused tiles. It is built as a functional ECO on
+the routed database of 1.0.1, with its pins, outline and placement kept,
+and is not yet signed off (section "Release 1.1" below).
+
+<img src="runs/eco_1_1_area.png" alt="Area changed by the ECO of release 1.1" width="480">
+
+The routed GDS of release 1.1 from run r017 (commit da57530) around the
+densest cluster of new cells, filled in yellow: 119 of the 214 cells
+that the ECO added (`runs/r017_release_1_1.rst`, section 4).
 
 ## Targets and results
 
@@ -72,7 +82,46 @@ off by the command's own verdict.
 
 The sign-off command's min and max RC corners are the kit's nominal
 extraction scaled by 0.88 and 1.12, so the fast and slow wire figures
-are estimates. `runs/signoff.csv` holds the figures recorded by r016.
+are estimates. Run r017 (commit da57530), a `make signoff` from a
+clean clone with an empty build folder, rebuilt 1.0.1 with every figure
+that the command records equal to r016's, and the same verdict.
+
+### Release 1.1
+
+The table gives release 1.1 as run r017 built and judged it, beside
+release 1.0.1 from the same run. The figures of 1.1 rest on the same
+estimates as those of 1.0.1.
+
+| Target | Limit or goal | 1.0.1 | 1.1 | Run | Commit |
+|---|---|---|---|---|---|
+| Setup at slow, func / shift | slack >= 0 | +0.342 / +1.664 ns | +0.302 / +1.646 ns | r017 | `da57530` |
+| Hold at fast, both modes | slack >= 0 | +0.071 ns | +0.061 ns | r017 | `da57530` |
+| Clock insertion / skew at slow (clk) | <= 2.7 / 0.6 ns | 2.087 / 0.410 ns | 2.088 / 0.410 ns | r017 | `da57530` |
+| Clock-pin slew, typical | <= 150 ps | 90.8 ps | 117.9 ps | r017 | `da57530` |
+| Power, workload run (estimate) | | 66.80 mW | 67.00 mW | r017 | `da57530` |
+| Cells after synthesis / placed / registers | | 39,531 / 57,721 / 9,938 | 39,966 / 57,853 / 9,979 | r017 | `da57530` |
+| Ports, pins, pin order, outline, placement against 1.0.1 (`frozen`) | unchanged | | unchanged | r017 | `da57530` |
+| Cells added / removed / moved / resized (goals) | <= 1,400 / 700 / 0 / 20 | | 211 / 82 / 0 / 0 | r017 | `da57530` |
+| Nets rerouted (goal) | <= 400 | | 549, open | r017 | `da57530` |
+| DRC, LVS, equivalence, RTL match, gate-level bench | pass | pass | pass, TM2.c as for 1.0.1 | r017 | `da57530` |
+| Views check, abutted pair (hold margin at 0.28 ns skew, flat) | pass | pass (+0.010 ns) | pass (+0.006 ns) | r017 | `da57530` |
+| Own checks on the ECO's database and GDS | pass | pass | pass | r017 | `da57530` |
+
+The sign-off command gave 1.1 `SIGNOFF FAIL` in r017: `drc` failed on
+TM2.c, because the pending row of that `tool:` fault then named only the
+configuration of 1.0.1, and `goals` is open on `nets_rerouted`. Commit
+310b7a7 adds the TM2.c row for 1.1. Run r018 repeated `make signoff` at
+that commit in the same clone, with its flow stages up to date. It gave
+1.0.1 `SIGNOFF OPEN` on TM2.c alone again, with every recorded figure
+equal. The views check, the own checks and all their bad inputs passed
+on 1.0.1, `make bad-eco-proof` among them, and the views check and the
+own checks passed on 1.1. The sign-off
+command on 1.1 was killed by the kernel for lack of memory about 24
+minutes into its run, while a CI run shared the machine, so r018 has no
+verdict on 1.1. Every loss of margin against 1.0.1 is given with its path
+and cause in `runs/r017_release_1_1.rst`, section 5, and release 1.1 in
+`doc/release.rst`, section 8. `runs/signoff.csv` holds the figures
+recorded by r018 for 1.0.1 and by r017 for 1.1.
 
 ## Status
 
@@ -126,9 +175,38 @@ Closed:
   clean checkout with an empty build folder: `SIGNOFF OPEN`, with only
   the `tool:` row below open. 1.0.1 keeps the routed database of 1.0
   byte for byte.
+- Release 1.1 in RTL, model and benches, as `eco/release_1_1.patch` on a
+  copy of the sources: the error-cause register, the clear mask and the
+  count-out, with the specification, interface and review rows U1 to U4
+  and V1 to V5. The bench's twelve runs pass on the patched RTL and, in
+  the sign-off command's `gatesim`, on its synthesized and final
+  netlists; mutants 100% / 95% and coverage 100% / 100% on the patched
+  RTL (commit b50fb9d).
+- The ECO as scripted stages (`make release-1-1`): the patched RTL
+  through the flow's synthesis, every reused net proved equal by Yosys
+  (`make bad-eco-proof` shows unequal pairs rejected), new flops stitched
+  at the ends of chains 2 and 7, placement in free space with every
+  start cell fixed, repair on the patch's nets, incremental routing,
+  fill and GDS. Ports, pins, pin order, outline and placement of 1.0.1
+  are kept (`frozen`), and `make signoff` builds and judges both
+  releases from a clean checkout (r017).
+- The own checks and the views check with the pair on the ECO's database
+  and GDS (`make checks-1-1`).
 
 Open:
 
+- Release 1.1 is not signed off. Its goal of at most 400 rerouted nets,
+  set from the synthesized patch before the first ECO run, is missed
+  with 549 (`signoff/pending`): the goal left out the 82 nets that the
+  patch removes and the 112 nets that the detailed router moved beside
+  the new wires. The margins of 1.0.1 are not all kept: setup at slow
+  lost 40 ps, hold at fast 10 ps, clock-pin slew rose by 27 ps and the
+  hold margin between abutted instances fell from 10 to 6 ps, all within
+  their limits (`runs/r017_release_1_1.rst`, section 5). The cause of the
+  last was not traced.
+- The crossing of the cause bits is checked for structure by the
+  sign-off command and in simulation by the bench; no proof covers the
+  read-latency bound of four `cfg_clk` edges.
 - TopMetal2 density is 0% against 25% (`signoff/pending`, TM2.c). The
   specification leaves TopMetal2 to the chip, which must fill it over
   the macro, and the sign-off command judges it over the block alone.
@@ -171,7 +249,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model self-test, the sign-off command's checks `lock`,
-`design`, `bench`, `mutants` and `coverage`, the bench with its probes,
+`design`, `bench`, `mutants` and `coverage` on release 1.0.1 and on the
+patched sources of release 1.1, the bench with its probes,
 the four-state check and the induction proof each on the design and on
 its bad inputs, and the flow through global placement with its
 floorplan and early sign-off checks.
@@ -201,7 +280,14 @@ floorplan and early sign-off checks.
 | `make sequence-sim`   | the power-up and scan-test sequences of the integration notes, RTL and netlist |
 | `make abutment-check` | two instances of the final GDS edge to edge, DRC across the seam |
 | `make top-layer-check`| the final GDS holds no shape on TopMetal2 or TopVia2, the chip's layers |
-| `make signoff`        | rebuilds what changed to GDS, runs `signoff` and beside it the views check, the own checks and their bad inputs |
+| `make signoff`        | rebuilds what changed to GDS for both releases, runs `signoff` on each and beside it the views check, the own checks and their bad inputs |
+| `make eco-source`     | applies `eco/release_1_1.patch` to a copy of the sources in `build/eco/source` |
+| `make eco-synth`, `eco-patch`, `eco-layout` | the ECO of release 1.1: synthesis of the patched RTL, the proved patch, placement, repair, routing, fill and GDS |
+| `make release-1-1`    | all ECO stages of release 1.1                            |
+| `make checks-1-1`     | own checks and views of release 1.1, in the patched copy |
+| `make signoff-1-1`    | `signoff` on release 1.1 with its checks beside it       |
+| `make eco-image`, `eco-paths` | picture of the changed area; worst paths through the new cells |
+| `make bad-eco-proof`  | the ECO's equivalence proof on a bad input, which it must reject |
 
 Each stage saves its database and restarts only when the content of its
 inputs changes. `make signoff SIGNOFF_ARGS=--record` also writes the
@@ -211,7 +297,10 @@ beside the sign-off command in two lines, one for the views and one for
 the other checks. In run r016 the flow took 78 minutes from an empty
 build folder to the filled GDS on six threads, the sign-off command 63
 minutes, 62 of them in the kit's DRC deck, and both side lines finished
-within it.
+within it. In run r017, which builds and judges both releases, the flow
+of 1.0.1 took 63 minutes, the ECO of 1.1 36 minutes beside the sign-off
+of 1.0.1, the sign-off of 1.1 68 minutes, and the whole command 2 hours
+48 minutes.
 
 ## Tools
 
@@ -235,6 +324,7 @@ repository.
 |---------------|--------------------------------------------------------|
 | `doc/`        | specification, interface, design review, integration notes, release note |
 | `rtl/`        | SystemVerilog, one module per file                     |
+| `eco/`        | the patch of release 1.1 to RTL, model and benches     |
 | `tb/`         | self-checking testbench                                |
 | `model/`      | Python reference model, decoder, case generator        |
 | `tests/cases/`| bench inputs and expected words, made by the model     |
@@ -242,5 +332,5 @@ repository.
 | `constraints/`| SDC by mode                                            |
 | `flow/`       | ORFS configuration and hook scripts                    |
 | `scripts/`    | check, view and simulation scripts                     |
-| `signoff/`    | sign-off configuration, locked limits, open items      |
+| `signoff/`    | sign-off configurations of both releases, locked limits, open items |
 | `runs/`       | table of runs, run records, layout picture             |
