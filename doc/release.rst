@@ -293,7 +293,13 @@ on TM2.c alone. It gave 1.1 ``SIGNOFF FAIL``: ``drc`` failed on the
 same TopMetal2 rule, whose pending row then named only the
 configuration of 1.0.1, and ``goals`` is open on ``nets_rerouted``
 (549 against the goal of 400). Commit 310b7a7 adds the TopMetal2 row
-for 1.1, and run r018 repeated the command in the same clone.
+for 1.1, and run r018 repeated the command in the same clone at that
+commit, with the sign-off of 1.1 run again alone after the first was
+killed for lack of memory. It gave 1.0.1 ``SIGNOFF OPEN`` on TM2.c alone
+and 1.1 ``SIGNOFF OPEN``, open on TM2.c (``tool:``) and on the
+``nets_rerouted`` goal, with every figure equal to r017's but the control mutants (95% with the
+bench of b50fb9d). Release 1.1
+is therefore not signed off.
 
 =================================  =================  =================
 Figure                             1.0.1, r017        1.1, r017

@@ -36,6 +36,7 @@ r016   1bcfb87   sign-off OPEN   +0.342    0         +0.071    0         1      
 r017   da57530   1.0.1 OPEN      +0.342    0         +0.071    0         1      1.161        ``r017_release_1_1.rst``
 r017   da57530   1.1 FAIL        +0.302    0         +0.061    0         1      1.165        ``r017_release_1_1.rst``
 r018   310b7a7   1.0.1 OPEN      +0.342    0         +0.071    0         1      1.161        ``r017_release_1_1.rst``
+r018   310b7a7   1.1 OPEN        +0.302    0         +0.061    0         1      1.165        ``r017_release_1_1.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
 
 The RTL freeze and the outline derived from ``next`` are recorded in
@@ -62,6 +63,7 @@ its two rows are the two sign-off configurations. The DRC count of 1.1
 is the same TopMetal2 rule, which failed there because its pending row
 named only the configuration of 1.0.1. Run r018 is the same command in
 the same clone at commit 310b7a7, with its flow stages up to date; its
-sign-off run of 1.1 was killed for lack of memory and has no row.
+sign-off run of 1.1 was killed for lack of memory and repeated alone,
+which gave its row; the DRC count is TM2.c, now pending for 1.1 too.
 ``runs/signoff.csv`` holds the figures that the sign-off command wrote
-in r018 for 1.0.1 and in r017 for 1.1 (``SIGNOFF_ARGS=--record``).
+in r018 for both releases (``SIGNOFF_ARGS=--record``).

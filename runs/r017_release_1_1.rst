@@ -273,6 +273,15 @@ patch had changed in the bench alone. It ran from 03:44 to 05:01 UTC.
   while a nice-level CI run of the same commit shared the 47 GB machine
   with both sign-off runs and their side lines. Its checks passed up to
   then, ``frozen`` and ``goals`` not yet judged.
+* ``make FLOW_FROZEN=1 signoff-1-1 SIGNOFF_ARGS=--record`` then ran
+  alone in the same clone at the same commit, from 05:01 to 06:08 UTC, and
+  gave 1.1 ``SIGNOFF OPEN``: 29 checks passed, ``frozen`` among them;
+  ``drc`` is open on TM2.c alone (``tool:``, DRC 3,962 s) and
+  ``goals`` on ``nets_rerouted`` (549 against 400). Every figure equals
+  r017's but the control mutants. Mutants on the patched RTL with the bench of b50fb9d: 100% of
+  all and 95% of the control ones, the one survivor the ``row_lift``
+  feed mutant that ``make formal`` proves equivalent. Its checks beside
+  it passed again.
 
 9. Run time
 ===========

@@ -117,11 +117,14 @@ equal. The views check, the own checks and all their bad inputs passed
 on 1.0.1, `make bad-eco-proof` among them, and the views check and the
 own checks passed on 1.1. The sign-off
 command on 1.1 was killed by the kernel for lack of memory about 24
-minutes into its run, while a CI run shared the machine, so r018 has no
-verdict on 1.1. Every loss of margin against 1.0.1 is given with its path
+minutes into its run, while a CI run shared the machine. `make
+signoff-1-1 SIGNOFF_ARGS=--record` then ran alone in the same clone at
+the same commit (r018, second part) and gave 1.1 `SIGNOFF OPEN`: 29
+checks passed, `frozen` among them, and only the TM2.c `tool:` row and
+the `nets_rerouted` goal are open. Every loss of margin against 1.0.1 is given with its path
 and cause in `runs/r017_release_1_1.rst`, section 5, and release 1.1 in
 `doc/release.rst`, section 8. `runs/signoff.csv` holds the figures
-recorded by r018 for 1.0.1 and by r017 for 1.1.
+recorded by r018 for both releases.
 
 ## Status
 
