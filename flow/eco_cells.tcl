@@ -1,6 +1,10 @@
 # ============================================================================
-# eco_cells.tcl    Outlines of the cells that the ECO added
+# eco_cells.tcl    Outlines of the cells that the ECO added or reused
 # ============================================================================
+
+# New cells are those that the start database lacks (fill aside); reused
+# cells are start cells that took a copied gate of the patch
+# (ECO_REUSED, one name a line, from the patch report).
 
 read_db $::env(ECO_DATABASE)
 set block [ord::get_db_block]
@@ -15,11 +19,20 @@ while {[gets $dump line] >= 0} {
   }
 }
 close $dump
+set reused [dict create]
+set in [open $::env(ECO_REUSED)]
+while {[gets $in line] >= 0} {
+  if {$line ne ""} {
+    dict set reused $line 1
+  }
+}
+close $in
 
 set out [open $::env(ECO_CELLS) w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[dict exists $start [$inst getName]] || [string match sg13g2_fill_* $master]} {
+  if {([dict exists $start [$inst getName]] && ![dict exists $reused [$inst getName]])
+      || [string match sg13g2_fill_* $master]} {
     continue
   }
   set box [$inst getBBox]

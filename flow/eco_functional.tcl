@@ -46,6 +46,8 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [llength $fill] fill cells taken out"
 
+# Global routing of every net first, so that the patch's nets are routed
+# globally around the usage of all the others.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -70,6 +72,16 @@ proc eco_legalize {block start} {
   }
 }
 
+eco_legalize $block $start
+
+# New cells to spots with free Metal2 over their pins. Wires of the patch's
+# nets do not count, since they go.
+source [file join [file dirname [info script]] eco_access.tcl]
+set skip [dict create]
+foreach name $eco_touched {
+  dict set skip $name 1
+}
+eco_access $block $start $skip
 eco_legalize $block $start
 check_placement -verbose
 
@@ -135,6 +147,8 @@ repair_design -slew_margin 15 -cap_margin 15 -verbose
 # so hold is repaired to 0.08 ns to keep 0.05 ns there.
 repair_timing -hold -hold_margin 0.08 -verbose
 eco_legalize $block $start
+eco_access $block $start $skip
+eco_legalize $block $start
 check_placement -verbose
 eco_keep $block $start $patch_nets 0
 puts "ECO repaired:"
@@ -188,62 +202,89 @@ foreach name [dict keys $touched] {
 }
 puts "ECO: $added cells added, $resized resized, $moved moved, $rerouted nets lose their wires"
 
+# New cells may stand where a kept net runs on Metal1 or has a Via1: such a
+# net loses its wires too, since the routers of flow/eco_route.tcl hold
+# every other wire as it is.
+set halo 300
+set grid 20000
+set spots [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]]} {
+    set box [$inst getBBox]
+    set spot [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                   [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lassign $spot x1 y1 x2 y2
+    for {set i [expr {$x1 / $grid}]} {$i <= $x2 / $grid} {incr i} {
+      for {set j [expr {$y1 / $grid}]} {$j <= $y2 / $grid} {incr j} {
+        dict lappend spots "$i,$j" $spot
+      }
+    }
+  }
+}
+proc eco_meets {spots grid x1 y1 x2 y2} {
+  for {set i [expr {$x1 / $grid}]} {$i <= $x2 / $grid} {incr i} {
+    for {set j [expr {$y1 / $grid}]} {$j <= $y2 / $grid} {incr j} {
+      if {![dict exists $spots "$i,$j"]} {
+        continue
+      }
+      foreach spot [dict get $spots "$i,$j"] {
+        lassign $spot a1 b1 a2 b2
+        if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set low [list [[ord::get_db_tech] findLayer Metal1]]
+set itr  [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set part [odb::dbWirePathShape]
+set released {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set hit 0
+  $itr begin $wire
+  while {!$hit && [$itr getNextPath $path]} {
+    while {[$itr getNextShape $part]} {
+      set shape [odb::dbWirePathShape_shape_get $part]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || [$via getBottomLayer] ni $low} {
+          continue
+        }
+      } elseif {[$shape getTechLayer] ni $low} {
+        continue
+      }
+      if {[eco_meets $spots $grid [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set hit 1
+        break
+      }
+    }
+  }
+  if {$hit} {
+    lappend released [$net getName]
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $released] more nets lose their wires beside new cells: $released"
+
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
-# Routing and antennas
+# Result: the patched database as DEF, for routing in flow/eco_route.tcl
 # ----------------------------------------------------------------------------
 
-set route_args [list -output_drc [file join $reports eco_1_1_route_drc.rpt] -verbose 1]
-detailed_route {*}$route_args
-
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
-  eco_legalize $block $start
-  detailed_route {*}$route_args
-  incr round
-}
-if {[check_antennas -report_file [file join $reports eco_1_1_antennas.log]]} {
-  utl::error FLW 952 "Antenna violations remain after the ECO."
-}
-
-# ----------------------------------------------------------------------------
-# Fill cells back
-# ----------------------------------------------------------------------------
-
-# The fill placement fills every gap again. Gaps that the patch left alone
-# get the cells that they had, and each of those takes back its old name.
-filler_placement $::env(FILL_CELLS)
-set returned 0
-set old_fill [dict create]
-foreach entry $fill {
-  lassign $entry name master x y orient
-  dict set old_fill [list $master $x $y $orient] $name
-}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match sg13g2_fill_* $master]} {
-    continue
-  }
-  set key [list $master {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $old_fill $key]} {
-    continue
-  }
-  set name [dict get $old_fill $key]
-  if {[$inst getName] ne $name && [$block findInst $name] eq "NULL"} {
-    $inst rename $name
-  }
-  if {[$inst getName] eq $name} {
-    incr returned
-  }
-}
-puts "ECO: $returned of [llength $fill] fill cells back in place, [expr {[llength $fill] - $returned}] replaced around the patch"
+write_guides [file join $::env(RESULTS_DIR) 6_eco.guide]
 global_connect
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Result
-# ----------------------------------------------------------------------------
-
-write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+write_def [file join $::env(RESULTS_DIR) 6_eco_patched.def]
+set out [open [file join $::env(RESULTS_DIR) 6_eco_fill.tsv] w]
+foreach entry $fill {
+  puts $out [join $entry "\t"]
+}
+close $out

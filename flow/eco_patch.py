@@ -19,6 +19,7 @@ PATTERN_BITS = 8192
 PREFIX       = "eco11_"
 SCAN_MASTERS = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 TIE_MASTERS  = {0: ("sg13g2_tielo", "L_LO"), 1: ("sg13g2_tiehi", "L_HI")}
+TIE_FANOUT   = 8
 UNSCANNED    = ("scan_out",)
 REGISTER_TAG = re.compile(r"\$_(?:ALDFF|DFFSRE|DFFSR|DFFE|SDFFE|SDFFCE|SDFF|DFF|DLATCH)_[A-Z0-9]*_?$")
 
@@ -539,6 +540,7 @@ class Edit:
         self.touched = set()
         self.clock_leaves = set()
         self.ties = 0
+        self.tie_nets = {}
 
     def direction(self, inst, pin):
         return pin_direction(self.cells, self.masters[inst], pin)
@@ -552,11 +554,19 @@ class Edit:
 
     def connect(self, inst, pin, net):
         if isinstance(net, int):
-            tie = f"{PREFIX}tie_{self.ties}"
-            self.ties += 1
-            master, output = TIE_MASTERS[net]
-            self.add(tie, master, {output: tie + "_net"})
-            net = tie + "_net"
+            # One tie cell serves the constant inputs of a module's new
+            # cells, up to the fanout limit.
+            key = (net, inst.rsplit(".", 1)[0] if "." in inst else "")
+            shared = self.tie_nets.get(key)
+            if shared is None or shared[1] >= TIE_FANOUT:
+                tie = f"{PREFIX}tie_{self.ties}"
+                self.ties += 1
+                master, output = TIE_MASTERS[net]
+                self.add(tie, master, {output: tie + "_net"})
+                shared = [tie + "_net", 0]
+                self.tie_nets[key] = shared
+            shared[1] += 1
+            net = shared[0]
         old = self.pins[inst].get(pin)
         if old is not None:
             self.touched.add(old)
@@ -624,6 +634,71 @@ class Edit:
                     swept.append(inst)
         return swept
 
+
+
+# ----------------------------------------------------------------------------
+# Dead cells reused
+# ----------------------------------------------------------------------------
+
+# A swept cell of the same master as a copied gate, near that gate's spot,
+# takes the gate's connections in place of a new cell: the start cell keeps
+# its name, place and output net, so its nets keep their wires wherever its
+# pins stay on them, and the patch adds and removes one cell fewer.
+REUSE_REACH = 200000  # database units (200 um at 1,000 a micron), Manhattan
+
+
+def output_pins(edit, inst):
+    return [pin for pin in edit.pins[inst] if edit.direction(inst, pin) == "output"]
+
+
+def reuse(edit, database, position, copied):
+    """Give copied gates to swept cells of their master; return {copied gate: swept cell}."""
+    location = {inst: (info["x"], info["y"]) for inst, info in database.insts.items()}
+    dead = defaultdict(list)
+    for inst in sorted(edit.removed):
+        info = edit.cells.get(edit.masters[inst])
+        if info is None or info["kind"] != "logic" or len(output_pins(edit, inst)) != 1:
+            continue
+        if inst in database.registers.values():
+            continue
+        dead[edit.masters[inst]].append(inst)
+    options = []
+    for gate in sorted(copied):
+        if gate not in edit.added or len(output_pins(edit, gate)) != 1:
+            continue
+        for inst in dead.get(edit.added[gate], ()):
+            reach = distance(position[gate], location[inst])
+            if reach > REUSE_REACH:
+                continue
+            kept = sum(1 for pin, net in edit.pins[gate].items()
+                       if edit.direction(gate, pin) == "input" and database.pins[inst].get(pin) == net)
+            options.append((-kept, reach, gate, inst))
+    options.sort()
+    chosen, taken = {}, set()
+    for _, _, gate, inst in options:
+        if gate in chosen or inst in taken:
+            continue
+        chosen[gate] = inst
+        taken.add(inst)
+    # The gate's output net becomes the swept cell's output net.
+    rename = {}
+    for gate, inst in chosen.items():
+        gate_pin = output_pins(edit, gate)[0]
+        rename[edit.pins[gate][gate_pin]] = database.pins[inst][gate_pin]
+    for gate, inst in sorted(chosen.items()):
+        supplies = {pin: net for pin, net in database.pins[inst].items()
+                    if database.nets.get(net) in ("POWER", "GROUND")}
+        edit.pins[inst] = {**supplies, **edit.pins[gate]}
+        edit.removed.discard(inst)
+        del edit.added[gate]
+        del edit.pins[gate]
+        del edit.masters[gate]
+    for inst, pins in edit.pins.items():
+        for pin, net in pins.items():
+            if net in rename:
+                pins[pin] = rename[net]
+    edit.touched = {rename.get(net, net) for net in edit.touched}
+    return chosen
 
 # ----------------------------------------------------------------------------
 # Placement targets
@@ -1074,6 +1149,12 @@ def main():
     # Sweep, and new loads spread over the buffer trees
     swept = edit.sweep(set())
     position = targets(edit, database)
+    reused_cells = reuse(edit, database, position, patch.logic)
+    position = targets(edit, database)
+    kept_inputs = sum(1 for gate, inst in reused_cells.items() for pin, net in edit.pins[inst].items()
+                      if database.pins[inst].get(pin) == net and edit.direction(inst, pin) == "input")
+    print(f"eco_patch: {len(reused_cells)} copied gates take swept cells of their master, "
+          f"{kept_inputs} of their inputs on the nets that they had")
     clock_nets = {name: sorted({database.pins[inst]["CLK"] for inst in references[info["clock"]]})
                   for name, info in flops.items()}
     spread_count = spread(edit, database, position, clock_nets)
@@ -1088,8 +1169,17 @@ def main():
     removed_nets = sorted(net for net in edit.touched if net in database.nets and net not in live
                           and not database.bterms_of(net))
     new_nets = sorted(net for net in live if net not in database.nets)
+    # A kept net is touched when its pins differ from the start's.
+    def pin_sets(pins, removed):
+        table = defaultdict(set)
+        for inst, connections in pins.items():
+            if inst not in removed:
+                for pin, net in connections.items():
+                    table[net].add((inst, pin))
+        return table
+    start_pins, final_pins = pin_sets(database.pins, set()), pin_sets(edit.pins, edit.removed)
     touched = sorted(net for net in edit.touched if net in database.nets and net in live
-                     and database.nets[net] in ("SIGNAL", "CLOCK"))
+                     and database.nets[net] in ("SIGNAL", "CLOCK") and start_pins[net] != final_pins[net])
 
     write_tcl(args.tcl, edit, database, position, new_nets, removed_nets, touched)
     with open(args.chains_out, "w") as out:
@@ -1108,7 +1198,7 @@ def main():
         "registers_removed": len(removed_registers), "cells_added": len(edit.added),
         "cells_removed": len(edit.removed), "cells_swept": len(swept),
         "nets_new": len(new_nets), "nets_touched": len(touched), "nets_removed": len(removed_nets),
-        "nets_reused": len(patch.reused), "ties": edit.ties, "proof_runs": prover.runs,
+        "nets_reused": len(patch.reused), "cells_reused": len(reused_cells), "ties": edit.ties, "proof_runs": prover.runs,
         "matches_rejected": len(patch.rejected),
     }
     print("eco_patch: " + ", ".join(f"{key} {value}" for key, value in summary.items()))
@@ -1116,6 +1206,7 @@ def main():
                "changed": {key: sorted(value) for key, value in sorted(changed.items())},
                "new_registers": sorted(patch.new_registers), "removed_registers": removed_registers,
                "swept": sorted(swept), "appended": appended,
+               "reused_cells": dict(sorted(reused_cells.items())),
                "reused": dict(sorted(patch.reused.items())), "touched": touched},
               open(args.report, "w"), indent=1, sort_keys=True)
 

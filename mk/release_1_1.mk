@@ -24,7 +24,8 @@ SRAM_MASTERS   ?= RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bi
 SRAM_DIR       ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 ECO11_PATCH_IN  = flow/eco_dump.tcl flow/eco_patch.py
-ECO11_LAYOUT_IN = flow/eco_functional.tcl $(FLOW_FILL_IN)
+ECO11_LAYOUT_IN = flow/eco_functional.tcl flow/eco_access.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl \
+                  $(FLOW_FILL_IN)
 
 .PHONY: eco-source eco-synth eco-patch eco-layout release-1-1
 
@@ -99,6 +100,23 @@ $(ECO11_STAMPS)/layout: $(ECO11_STAMPS)/layout.sum $(ECO11_STAMPS)/patch \
 	cp $(ECO_RESULTS)/6_final.spef $(ECO11_RESULTS)/6_start.spef
 	ECO_PATCH_TCL=$(ECO11_WORK)/patch.tcl \
 	  $(ECO11_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=7_eco_1_1
+	$(PYTHON) flow/eco_splice.py rects --def $(ECO11_RESULTS)/6_eco_patched.def \
+	  --out $(ECO11_RESULTS)/6_eco_held.tsv
+	touch $(ECO11_RESULTS)/6_eco_released.txt
+	for round in 1 2 3; do \
+	  ECO_ROUTE_DEF=$(ECO11_RESULTS)/6_eco_patched.def ECO_ROUTE_RECTS=$(ECO11_RESULTS)/6_eco_held.tsv \
+	  ECO_ROUTE_RELEASE=$(ECO11_RESULTS)/6_eco_released.txt ECO_ROUTE_OUT=$(ECO11_RESULTS)/6_eco_scratch.def \
+	  ECO_ROUTE_GUIDES=$(ECO11_RESULTS)/6_eco.guide \
+	    $(ECO11_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_1_1_route_$$round \
+	    > /dev/null || true; \
+	  test -f $(ECO11_RESULTS)/6_eco_scratch.def && break; \
+	done; \
+	test -f $(ECO11_RESULTS)/6_eco_scratch.def || { tail -5 $(ECO11_LOGS)/7_eco_1_1_route_$$round.log; exit 1; }
+	$(PYTHON) flow/eco_splice.py splice --def $(ECO11_RESULTS)/6_eco_patched.def \
+	  --routed $(ECO11_RESULTS)/6_eco_scratch.def --released $(ECO11_RESULTS)/6_eco_released.txt \
+	  --out $(ECO11_RESULTS)/6_eco_routed.def
+	ECO_FINAL_DEF=$(ECO11_RESULTS)/6_eco_routed.def ECO_FINAL_FILL=$(ECO11_RESULTS)/6_eco_fill.tsv \
+	  $(ECO11_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=7_eco_1_1_final
 	cp $(ECO11_RESULTS)/6_start.sdc $(ECO11_RESULTS)/6_1_fill.sdc
 	cp $(ECO11_RESULTS)/6_start.sdc $(ECO11_RESULTS)/6_final.sdc
 	cp $(ECO11_WORK)/scan_chains.txt $(ECO11_RESULTS)/scan_chains.txt
@@ -171,7 +189,10 @@ signoff-1-1: release-1-1
 # Picture of the changed area from the ECO's GDS, without a flow run under it
 .PHONY: eco-image eco-cells eco-paths
 eco-cells:
+	$(PYTHON) -c "import json, sys; print(*json.load(open(sys.argv[1]))['reused_cells'].values(), sep='\n')" \
+	  $(ECO11_WORK)/patch.json > $(ECO11_WORK)/reused_cells.txt
 	ECO_DATABASE=$(ECO11_RESULTS)/6_final.odb ECO_START_DUMP=$(ECO11_WORK)/start.tsv \
+	ECO_REUSED=$(ECO11_WORK)/reused_cells.txt \
 	ECO_CELLS=$(ECO11_WORK)/new_cells.txt \
 	  openroad -threads 1 -no_init -no_splash -exit flow/eco_cells.tcl > $(ECO11_WORK)/new_cells.log 2>&1
 
