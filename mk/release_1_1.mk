@@ -227,3 +227,10 @@ bad-eco-proof:
 	$(PYTHON) scripts/eco_proof_bad.py $(firstword $(ECO11_LIBERTY)) $(CURDIR)/$(BUILD)/selftest/eco_proof
 
 OWN_CHECKS_BAD += eco-proof
+
+# The DEF splice of the ECO's routing on good and bad inputs
+.PHONY: bad-eco-splice
+bad-eco-splice:
+	scripts/eco_splice_bad.sh $(CURDIR)/$(BUILD)/selftest/eco_splice
+
+OWN_CHECKS_BAD += eco-splice

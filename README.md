@@ -291,6 +291,7 @@ floorplan and early sign-off checks.
 | `make signoff-1-1`    | `signoff` on release 1.1 with its checks beside it       |
 | `make eco-image`, `eco-paths` | picture of the changed area; worst paths through the new cells |
 | `make bad-eco-proof`  | the ECO's equivalence proof on a bad input, which it must reject |
+| `make bad-eco-splice` | the ECO's DEF splice on a good pair and three bad inputs, which it must refuse (`tests/cases/eco_splice_*`; the list of released nets is `eco_splice_released.txt`) |
 
 Each stage saves its database and restarts only when the content of its
 inputs changes. `make signoff SIGNOFF_ARGS=--record` also writes the
