@@ -247,14 +247,36 @@ Target                    Step                                           Output
 ``eco-source``            the patch applied to a copy of the sources     ``build/eco/source``
 ``eco-synth``             the flow's synthesis of the patched RTL        ``build/flow/results/.../eco_1_1``
 ``eco-patch``             netlists compared, matches proved, dead        ``build/eco/work/patch.tcl``,
-                          logic swept, scan flops stitched               ``patch.json``, ``scan_chains.txt``
-``eco-layout``            placement in free space, repair of the         ``eco_1_1/6_final.odb``,
-                          patch's nets, incremental routing, fill, GDS   ``6_final.gds``
+                          logic swept, swept cells reused in place,      ``patch.json``, ``scan_chains.txt``
+                          scan flops stitched
+``eco-layout``            placement in free space with free Metal2       ``eco_1_1/6_final.odb``,
+                          over the pins, repair of the patch's nets,     ``6_final.gds``
+                          routing of the patch's nets with every other
+                          wire held, fill, GDS
 ``checks-1-1``            own checks and views in the copy               ``build/eco/checks``
 ``signoff-1-1``           the sign-off command and the checks beside it  ``build/signoff/release_1_1``
 ``eco-image``             picture of the changed area                    ``build/eco/work/eco_area.png``
-``eco-paths``             worst paths through the new cells              ``build/eco/work/paths_*.txt``
+``eco-paths``             worst paths through the new and reused cells   ``build/eco/work/paths_*.txt``
 ========================  =============================================  ==================================
+
+The layout step holds every wire that the patch does not need to change.
+``flow/eco_functional.tcl`` places the new cells, moves each to the
+nearest spot where a Metal2 track over each of its pins is free
+(``flow/eco_access.tcl``), repairs the patch's nets, removes the wires of
+the nets whose pins changed, routes them globally around the others, and
+writes the database as DEF. ``flow/eco_route.tcl`` reads that DEF in a
+session of its own, turns every other net into a special net whose
+shapes are special wires, and routes only the patch's nets and repairs
+their antennas. Where a held wire leaves the detailed router with
+violations after 16 iterations, the held nets named in them are released
+and the session starts again with them routed too, at most three times.
+``flow/eco_splice.py`` takes the routed nets and the new diodes into the
+patched DEF and checks that nothing else changed, and
+``flow/eco_final.tcl`` reads it, puts the fill back and writes the
+database. A DEF written from the start database and read back writes
+the same DEF, byte for byte. The patch stage also lets a swept cell of a
+copied gate's master, within 200 um of the gate's spot, take that gate
+in place, so that the cell, its place and its output net are kept.
 
 8.2 Views the chip takes again
 ------------------------------

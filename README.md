@@ -88,6 +88,18 @@ that the command records equal to r016's, and the same verdict.
 
 ### Release 1.1
 
+**Run r019 (commit 54a0002, layout of the ECO with held wires):** the
+reworked ECO layout (swept cells reused in place, new cells on free
+Metal2, every other wire held) gave cells added 138, removed 15, moved 0,
+resized 0 and **nets rerouted 369 against the goal of 400**. `make
+FLOW_FROZEN=1 signoff-1-1` on it passed 29 checks, `frozen` among them;
+`drc` is open on TM2.c alone, and `goals` failed only because the
+pending row of `nets_rerouted` was still in the pending list when the
+run began (the command asks for it to be removed). Commit cb6d3be
+removes that row; the sign-off of 1.1 has not been run again since, so
+release 1.1 is not yet recorded as signed off, and the timing figures
+of the table below are still those of r017.
+
 The table gives release 1.1 as run r017 built and judged it, beside
 release 1.0.1 from the same run. The figures of 1.1 rest on the same
 estimates as those of 1.0.1.
