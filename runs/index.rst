@@ -37,6 +37,7 @@ r017   da57530   1.0.1 OPEN      +0.342    0         +0.071    0         1      
 r017   da57530   1.1 FAIL        +0.302    0         +0.061    0         1      1.165        ``r017_release_1_1.rst``
 r018   310b7a7   1.0.1 OPEN      +0.342    0         +0.071    0         1      1.161        ``r017_release_1_1.rst``
 r018   310b7a7   1.1 OPEN        +0.302    0         +0.061    0         1      1.165        ``r017_release_1_1.rst``
+r019   54a0002   1.1 FAIL        n/r       n/r       n/r       0         1      n/r          ``r019_eco_held_wires.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
 
 The RTL freeze and the outline derived from ``next`` are recorded in
