@@ -98,7 +98,9 @@ pending row of `nets_rerouted` was still in the pending list when the
 run began (the command asks for it to be removed). Commit cb6d3be
 removes that row; the sign-off of 1.1 has not been run again since, so
 release 1.1 is not yet recorded as signed off, and the timing figures
-of the table below are still those of r017.
+of the table below are still those of r017. Record:
+`runs/r019_eco_held_wires.rst`. `.ci/run` passed on a clean clone of
+commit 7c1464e with an empty HOME in 846 s.
 
 The table gives release 1.1 as run r017 built and judged it, beside
 release 1.0.1 from the same run. The figures of 1.1 rest on the same
