@@ -390,15 +390,14 @@ Accesses are dropped in the cases below, and none gives ``mbist_rvalid``.
 
 * A tile is in progress, or a start pixel is accepted in the cycle of
   the access. The instance raises error E6.
-* The core is in reset. The first access taken after a core reset is one
-  sampled at the first edge after release edge 3.
+* The core is in reset. The specification, section 10, gives the edges.
 
 A start pixel for the instance at or after the edge that first samples
-``mbist_en`` high is refused with error E2, and ``flag_tile_free`` is low
-from the fourth edge after that edge. A test session therefore starts
-with no tile sent to the instance and ``flag_tile_free`` high, and ends
-with ``mbist_en`` low. The memories hold undefined data after the test,
-and the next tile overwrites them.
+``mbist_en`` high is refused with error E2, and ``flag_tile_free`` falls
+at the edge that the interface description, section 3, gives. A test
+session therefore starts with no tile sent to the instance and
+``flag_tile_free`` high, and ends with ``mbist_en`` low. The memories
+hold undefined data after the test, and the next tile overwrites them.
 
 The inputs take the 4.2 ns input budget of the interface description,
 with hold checked for a launch at the clock edge. The input registers

@@ -90,7 +90,7 @@ Addr     Name          Access  Reset         Fields
 0x03     QUANT_Y       RW      0x0000_0000   [3s+2:3s] quantizer of subband s, s = 0 to 9
 0x04     QUANT_CO      RW      0x0000_0000   as QUANT_Y, for Co
 0x05     QUANT_CG      RW      0x0000_0000   as QUANT_Y, for Cg
-0x06     STATUS        RO                    [0] PENDING
+0x06     STATUS        RO      0x0000_0000   [0] PENDING
 0x07     VERSION       RO      0xDAB0_0101   design version
 0x08     ERROR         RO      0x0000_0000   [5:0] cause bits E6 to E1 (2.3)
 0x09     ERROR_CLEAR   WO      0x0000_0000   [5:0] cause bits that the next copy clears (2.3)
@@ -101,7 +101,11 @@ are stored as the largest legal value: UPGRADE 3 is stored as 2, and a
 quantizer or a bit count of 7 as 6. A read returns the stored value.
 
 PENDING reads 1 from the acknowledge of a write to a writable register
-until the settings copy that includes it is complete.
+until the settings copy that includes it is complete. PENDING is also 1
+while the copy that follows a core reset runs. The specification states
+when a read returns 0 after a copy in section 2.4, and PENDING at each
+reset alone in section 2.2. After a core reset, software waits for
+``flag_tile_free`` rather than for PENDING.
 
 Release 1.0.1 reads 0xDAB0_0100 from VERSION and has neither ERROR nor
 ERROR_CLEAR, so it returns 0 for reads of 0x08 and 0x09, and writes to
@@ -162,6 +166,15 @@ flag_tile_free     the instance is enabled, has completed a copy since the last 
                    reset, is idle, is out of reset and ``mbist_en`` is low
 flag_error         at least one of the core's cause bits (2.3) is set
 =================  ==================================================================
+
+``flag_tile_free`` is registered. Where the other conditions of the table
+hold, it falls at the third rising ``clk`` edge after the edge that
+samples an accepted start pixel at the west edge, rises at the second
+edge after the edge that loads the tile's final word into the fourth
+stage of the code chain, and follows ``mbist_en`` at the edge after the
+one that samples it. When the edge that samples an accepted start pixel
+is the first to sample ``mbist_en`` low, the flag is therefore high for
+two cycles and then falls.
 
 4. Requests that meet
 =====================

@@ -70,16 +70,18 @@ The release mirrors this. Counting from the first edge that samples
 and the insertion are switched on at edge 3 as well. A core reset must
 last at least four ``clk`` cycles.
 
-The configuration domain enters reset at the second ``cfg_clk`` edge after
-``cfg_rst_n`` is sampled low, and leaves it at the second edge after
-``cfg_rst_n`` is sampled high.
+Counting rising ``cfg_clk`` edges from the first one that samples
+``cfg_rst_n`` low (edge 1), the configuration domain enters reset at
+edge 2, and counting from the first edge that samples it high, it leaves
+reset at edge 2.
 
 The synchronizers that carry the cause bits of section 3.2 to ``cfg_clk``
 belong to the core domain. The core reset clears them as it reaches
 ``cfg_clk``, and the configuration reset leaves them. Counting rising
 ``cfg_clk`` edges from the first one that samples ``rst_n`` low (edge 1),
 they are cleared at edge 2, so a read of ERROR accepted at edge 3 or later
-returns 0. No event sets a cause bit before the first copy after the core
+returns 0. Reads accepted at edges 1 and 2 return the bits as before the
+reset. No event sets a cause bit before the first copy after the core
 reset completes, so a read accepted in the first ``cfg_clk`` cycle after
 the core reset ends also returns 0. During a configuration reset, events
 still set cause bits, and the first read after the domain leaves reset
@@ -108,6 +110,10 @@ ERROR_CLEAR mask       kept, and taken by the copy that        cleared, and a ma
                        follows the reset                       has taken is lost
 Register file          kept                                    restored to defaults
 Copy handshake         restarted, a copy is requested          a started copy completes (2.4)
+``STATUS.PENDING``     from ``cfg_clk`` edge 3, 1 only for     1 only while a copy that the core
+                       writes that no holding register load    has requested runs (2.4)
+                       has taken, and 1 while the copy after
+                       the release runs
 ``reg_ack``            unaffected                              low
 =====================  ======================================  =====================================
 
@@ -131,9 +137,12 @@ The core codes every tile with shadow copies of the register file. A copy
 moves all writable registers together through a four-phase handshake.
 
 1. The core requests a copy when it is idle (no tile from its accepted
-   start pixel to the end of its last word), no copy is in progress, and
-   either a write has been acknowledged since the last copy or the core
-   has left reset since the last copy.
+   start pixel to the end of its last word, section 3.1), no copy is in
+   progress, and either a write has been acknowledged since the last copy
+   and no configuration reset has followed it, or the core has left reset
+   since the last copy. A write acknowledged before a configuration reset
+   can still cause a request up to three ``clk`` cycles after the
+   configuration domain enters reset.
 2. The configuration side loads a holding register from the register file
    and acknowledges. The holding register has no reset, and it is loaded
    only while the configuration domain is out of reset. The ERROR_CLEAR
@@ -164,15 +173,19 @@ With the instance idle and no copy in progress, a write acknowledged at a
 ``clk`` cycles of that edge, plus one ``clk`` cycle for every start pixel
 of any destination that stands at the pixel tap meanwhile, since the
 shadow load waits out such cycles. A start pixel after that time sees the
-new value. A tile that is started earlier is coded with the old settings,
-because no copy runs during a tile. The cause bits that a copy clears are
-cleared at the ``clk`` edge after its shadow load.
+new value. A read of STATUS accepted 5 ``cfg_clk`` cycles or more after
+the shadow load, and so 10 ``cfg_clk`` cycles plus 10 ``clk`` cycles
+after the write's acknowledge plus the start pixels above, returns
+PENDING 0 unless a later write is pending. A tile that is started earlier
+is coded with the old settings, because no copy runs during a tile. The
+cause bits that a copy clears are cleared at the ``clk`` edge after its
+shadow load.
 
 After a core reset the instance requests a copy by itself, and
 ``flag_tile_free`` rises within 10 ``cfg_clk`` cycles plus 20 ``clk``
-cycles of release edge 3 when the register file holds ENABLE at 1. When
-``mbist_en`` is sampled high, ``flag_tile_free`` is low from the fourth
-edge after.
+cycles of release edge 3 when the register file holds ENABLE at 1. The
+interface description, section 3, gives the edges at which
+``flag_tile_free`` follows a tile and ``mbist_en``.
 
 3. Ports
 ========
@@ -198,7 +211,10 @@ arrives while it is free. It then takes the next 4,095 valid pixels with
 its ``dest`` and returns to busy coding. Framing is counted, so a tile
 always has exactly 4,096 pixels. The instance is free when it is enabled,
 a copy has completed since the last core reset, it is idle, and
-``mbist_en`` is low. ``flag_tile_free`` shows this state.
+``mbist_en`` is low. A start pixel sampled at the west edge at or after
+the edge that loads the tile's final word into the fourth stage of the
+code chain finds the instance idle. ``flag_tile_free`` shows the free
+state, registered (interface description, section 3).
 
 3.2 Errors
 ----------
@@ -219,13 +235,16 @@ E5      ``last`` set on a pixel other than the 4,096th, or clear on it
 E6      SRAM test access dropped because a tile is in progress
 ======  ====================================================================
 
-A refused or stray pixel is passed on and otherwise ignored. A start
-pixel that meets the conditions of both E1 and E2 sets E1. E4 and E5 do
-not change the framing, so a start pixel that arrives while a tile is
-still being received counts as a data pixel of that tile. E1 applies
-once the 4,096th pixel has been taken. A disabled instance ignores all
-pixels without an error, and so does an instance whose first copy after
-a core reset has not yet completed.
+A refused or stray pixel is passed on and otherwise ignored. A stray
+pixel sets E3 alone, whatever its ``last`` bit. A start pixel that meets
+the conditions of both E1 and E2 sets E1. E4 and E5 do not change the
+framing, so a start pixel that arrives while a tile is still being
+received counts as a data pixel of that tile. E1 applies once the
+4,096th pixel has been taken. A disabled instance ignores all pixels
+without an error, and a running count-out does not count them. The
+count-out resumes once a copy enables the instance. An instance whose
+first copy after a core reset has not yet completed also ignores all
+pixels without an error.
 
 A refused tile is counted out. The valid pixels with the instance's
 ``dest`` and ``start`` clear that follow the refused start pixel, up to
@@ -560,12 +579,14 @@ sel    Memory              Words         Data bits
 Address bits above a memory's size are ignored, and unused data bits
 read as 0. While a tile is in progress, accesses are dropped with E6 and
 give no ``mbist_rvalid``, and so is an access taken in the cycle in which
-a start pixel is accepted. Accesses are also dropped, without E6, while
-the core is in reset, and the first access taken after a core reset is
-one sampled at the first edge after release edge 3. A start pixel sampled at the same edge as, or
-after, an edge that samples ``mbist_en`` high is refused with E2. Memory
-contents are undefined after test access, and the next tile overwrites
-them.
+a start pixel is accepted. Counting ``clk`` edges of a core reset as in
+section 2.2, accesses sampled from edge 1 on are dropped without E6, and
+the first access taken after the reset is one sampled at the first edge
+after release edge 3. A write sampled at the edge before edge 1 is not
+done either, and a read result that would appear after edge 3 or a later
+edge is lost. A start pixel sampled at the same edge as, or after, an
+edge that samples ``mbist_en`` high is refused with E2. Memory contents
+are undefined after test access, and the next tile overwrites them.
 
 11. Units
 =========
