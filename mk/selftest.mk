@@ -27,6 +27,8 @@
 #   bad-top-layer-check the final GDS with one TopMetal2 box added
 #                       (mk/layers.mk)
 #   bad-views-derate    the slow model filled without derates (mk/views.mk)
+#   bad-views-percent   the slow model with one setup or hold entry 4% off
+#                       flat, less than 5 ps (mk/views.mk)
 #   bad-antenna-check   the LEF view without one pin's figures, and with
 #                       one gate area changed (mk/views_antenna.mk)
 #   bad-scan-view       a chain list with two cells of chain 5 swapped

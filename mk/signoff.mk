@@ -42,7 +42,7 @@ own-checks: eco
 # and the flat timing of the views and of their bad input side by side.
 SIGNOFF_SIDE_LOG  ?= $(CURDIR)/$(BUILD)/signoff/side_checks.log
 SIGNOFF_RELEASE_LOG ?= $(CURDIR)/$(BUILD)/signoff/release_1_1.log
-SIGNOFF_VIEW_BADS := views-check views-derate
+SIGNOFF_VIEW_BADS := views-check views-derate views-percent
 
 signoff: eco
 	@mkdir -p $(dir $(SIGNOFF_SIDE_LOG)); status=0; \

@@ -254,6 +254,25 @@ bad-views-derate:
 	$(PYTHON) scripts/model_tables.py fill --base $(VIEW_TABLES)/base_slow.lib --points $(VIEW_TABLES)/points_slow.tsv \
 	  --figures $(VIEW_NOMINAL)/flat_slow.tsv --out $(VIEW_NOMINAL)/dabchick_enc_slow.lib
 	cp $(VIEWS_DIR)/dabchick_enc_fast.lib $(VIEW_NOMINAL)/
-	$(EXPECT_FAIL) views-derate "VIEW CHECK FAIL (" $(SELFTEST_DIR)/views_derate.log -- \
+	$(EXPECT_FAIL) views-derate ") at slow, at the index points" $(SELFTEST_DIR)/views_derate.log -- \
 	  $(MAKE) --no-print-directory views-check VIEW_CHECK_LIB_DIR=$(VIEW_NOMINAL) VIEW_CHECK_CORNERS=slow \
 	  VIEWS_CHECK=$(SELFTEST_DIR)/views_check_nominal
+
+# The slow model with one setup or hold entry moved by 4% of its flat
+# figure, less than 5 ps (scripts/plant_view_miss.py). views-check at slow
+# must print that entry beyond 3%.
+VIEW_PERCENT := $(SELFTEST_DIR)/views_percent
+
+.PHONY: bad-views-percent
+OWN_CHECKS_BAD += views-percent
+
+bad-views-percent:
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) views $(VIEW_BETWEEN)
+	mkdir -p $(VIEW_PERCENT)
+	$(PYTHON) scripts/plant_view_miss.py --lib $(VIEWS_DIR)/dabchick_enc_slow.lib \
+	  --flat $(VIEW_TABLES)/flat_slow.tsv --out $(VIEW_PERCENT)/dabchick_enc_slow.lib \
+	  --line $(VIEW_PERCENT)/expected_line.txt
+	cp $(VIEWS_DIR)/dabchick_enc_fast.lib $(VIEW_PERCENT)/
+	$(EXPECT_FAIL) views-percent "$$(cat $(VIEW_PERCENT)/expected_line.txt)" $(SELFTEST_DIR)/views_percent.log -- \
+	  $(MAKE) --no-print-directory views-check VIEW_CHECK_LIB_DIR=$(VIEW_PERCENT) VIEW_CHECK_CORNERS=slow \
+	  VIEWS_CHECK=$(SELFTEST_DIR)/views_check_percent

@@ -7,24 +7,12 @@ import argparse
 import csv
 import sys
 
-# A figure near zero, such as a hold time that changes sign along its
-# table, has no useful percentage: 3% of 20 ps is 0.6 ps, finer than the
-# interpolation that reads any table. So a difference up to 5 ps passes
-# whatever the figure, which is 3% of 0.167 ns; above that the 3% bind.
-# 5 ps is a tenth of the 0.05 ns hold uncertainty that the block's
-# constraints and the pair check keep for clock and model error.
-FLOOR_NS = 0.005
+# Every figure, setup, hold, delay and output transition, at the index
+# points and between them, is held to the percentage of the statement of
+# work (3% of the flat figure) and to nothing looser.
 
 # A driver transition counts as covered by an index point this close.
 COVER_NS = 0.0005
-
-# Between the index points the output transitions are reported and not
-# judged. The flat port transition jumps where the output driver's load
-# crosses a point of its own Liberty table, by up to 13 ps at slow
-# (flag_error falling: 0.1864 ns at 50 fF, 0.1959 ns at 59.8 fF, 0.1829 ns
-# at 69.6 fF, on the main build of 9a759b2), and a table that is read by
-# interpolation cannot follow a jump. At the index points they are judged.
-REPORTED_BETWEEN = ("slew",)
 
 COLUMNS = ("port", "figure", "clock", "clock_ns", "point", "value")
 
@@ -101,34 +89,40 @@ def main():
         print(f"FAIL  {label(key)}: only the {side} timing has it")
         failures += 1
 
-    worst, reported = {}, {}
+    # Each kind reports its largest difference as a share of the flat
+    # figure (a difference on a flat figure of 0 counts as infinite) and
+    # its largest difference in picoseconds.
+    worst, largest, beyond, counted = {}, {}, {}, {}
     for key in sorted(set(flat) & set(model)):
         difference = model[key] - flat[key]
-        allowed = max(abs(flat[key]) * arguments.percent / 100.0, FLOOR_NS)
-        ratio = abs(difference) / allowed
+        allowed = abs(flat[key]) * arguments.percent / 100.0
+        share = abs(difference) / abs(flat[key]) if flat[key] else (0.0 if not difference else float("inf"))
         group = key[1].rsplit("_", 1)[0]
-        if group not in worst or ratio > worst[group][0]:
-            worst[group] = (ratio, key, difference)
+        counted[group] = counted.get(group, 0) + 1
+        if group not in worst or share > worst[group][0]:
+            worst[group] = (share, key, difference)
+        if group not in largest or abs(difference) > abs(largest[group][2]):
+            largest[group] = (share, key, difference)
         if abs(difference) > allowed:
-            if arguments.between and group in REPORTED_BETWEEN:
-                reported[group] = reported.get(group, 0) + 1
-                continue
-            print(f"FAIL  {label(key)}: model {model[key]:.4f}, flat {flat[key]:.4f}")
+            beyond[group] = beyond.get(group, 0) + 1
+            print(f"FAIL  {label(key)}: model {model[key]:.4f}, flat {flat[key]:.4f}, "
+                  f"{difference * 1000:+.1f} ps")
             failures += 1
 
     compared = len(set(flat) & set(model))
     where = "between the index points" if arguments.between else "at the index points"
     print(f"{arguments.corner}: {compared} figures of {len(points)} pins {where}")
-    print(f"{'figure':10} {'worst difference':>17}  {'of allowed':>10}  at")
+    print(f"{'figure':10} {'compared':>8} {'beyond':>7}  {'worst':>8} {'difference':>12}  at")
     for group in sorted(worst):
-        ratio, key, difference = worst[group]
-        print(f"{group:10} {difference * 1000:+14.1f} ps  {ratio * 100:9.0f}%  {label(key)}")
-    for group, count in sorted(reported.items()):
-        print(f"NOTE  {count} {group} figures above the allowance, reported and not judged between the index points")
+        for name, (share, key, difference) in (("share", worst[group]), ("ps", largest[group])):
+            print(f"{group if name == 'share' else '':10} {counted[group] if name == 'share' else '':>8} "
+                  f"{beyond.get(group, 0) if name == 'share' else '':>7}  {name:>8} "
+                  f"{difference * 1000:+9.1f} ps  {share * 100:.1f}% of flat {flat[key] * 1000:+.1f} ps, "
+                  f"{label(key)}")
     if failures:
-        print(f"VIEW CHECK FAIL ({failures}) at {arguments.corner}")
+        print(f"VIEW CHECK FAIL ({failures}) at {arguments.corner}, {where}")
         return 1
-    print(f"VIEW CHECK PASS at {arguments.corner}")
+    print(f"VIEW CHECK PASS at {arguments.corner}, {where}")
     return 0
 
 

@@ -7,7 +7,7 @@
 #
 # Runs COMMAND with its output in LOG. Exits 0 when COMMAND failed and LOG
 # holds LINE (a fixed string), and 1 when COMMAND passed or failed without
-# that line.
+# that line. An empty LINE, which any log holds, is refused (exit 2).
 
 set -u
 if [ $# -lt 5 ] || [ "$4" != "--" ]; then
@@ -15,6 +15,10 @@ if [ $# -lt 5 ] || [ "$4" != "--" ]; then
   exit 2
 fi
 name=$1 line=$2 log=$3
+if [ -z "$line" ]; then
+  echo "MISS  $name has no expected line" >&2
+  exit 2
+fi
 shift 4
 mkdir -p "$(dirname "$log")"
 if "$@" > "$log" 2>&1; then
