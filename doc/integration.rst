@@ -621,25 +621,34 @@ delays share one table, which holds the longest. Every output comes from
 a register, and the two differed by 0.4 ps at most.
 
 ``make views-check`` times each model at its index points and at the
-midpoint of every interval of its indexes, and holds it to the flat
-timing within 3%, or within 5 ps where that is more. Both sides are timed
-with the sign-off derates, the flat design on every cell and net and the
-model as section 2.1 gives. The floor serves figures under 0.167 ns, such
-as hold times that change sign along a table, where 3% would ask for less
-than the reading of any table gives; 5 ps is a tenth of the block's
-0.05 ns hold uncertainty. At the index points the models give the flat
-figures they were filled from. Between them, in run r016, setup and hold
-were within 4.0 ps of flat at every corner, and delays used at most 97%
-of their allowance (33 ps of ``reg_rdata[23]`` at 0.96 pF, fast). Output
-transitions between index points are reported but not judged: the flat
-transition at a port bends, or jumps by up to 13 ps at slow, where the
-output driver's load crosses a point of the driver's own Liberty table,
-which a table read by interpolation cannot follow. Of 5,712 (slow),
-5,536 (typ) and 6,120 (fast) such figures, 33, 34 and 31 missed the
-allowance, by up to 37 ps (``mbist_rdata[7]`` falling at 0.96 pF, fast).
-The models
-of release 1.0, whose check tables were filled without derates, fail
-this check at every corner, with setup up to 202 ps and hold up to
+midpoint of every interval of its indexes, and holds every figure, setup,
+hold, delay and output transition, to the flat timing within 3% of the
+flat figure. Both sides are timed with the sign-off derates, the flat
+design on every cell and net and the model as section 2.1 gives. At the
+index points the models give the flat figures they were filled from, and
+every figure is within 3%. Between them the models of both releases miss
+3% at every corner (table below, models of release 1.0.1, run r020), for
+two causes. A table read by linear interpolation between its points is
+off a curved setup or hold figure by up to 4.5 ps, which is more than 3%
+of any figure under 150 ps: the setup and hold misses are all on figures
+of that size, most under 50 ps. The flat transition at an output bends,
+or jumps, where the driver's load crosses a point of the driver's own
+Liberty table, which interpolation cannot follow. Delays
+stay within 3% (2.9% at most, ``reg_rdata[23]`` at 0.96 pF, fast).
+
+======  ==================  ==================  ==================  ====================
+Corner  Setup beyond 3%     Hold beyond 3%      Delays beyond 3%    Transitions beyond 3%
+======  ==================  ==================  ==================  ====================
+slow    3 of 7,334          100 of 7,334        0 of 11,424         57 of 5,712
+typ     7 of 8,028          107 of 8,028        0 of 11,072         148 of 5,536
+fast    37 of 8,852         62 of 8,852         0 of 12,240         221 of 6,120
+======  ==================  ==================  ==================  ====================
+
+The worst transition is 37.4 ps (6.6%) off flat, ``mbist_rdata[7]``
+falling at 0.96 pF, fast; the worst setup and hold figures are a few
+picoseconds off figures under 10 ps, such as 3.0 ps on a setup time of
+-7.6 ps (``mbist_bm[1]``, slow). The models of release 1.0, whose check
+tables were filled without derates, fail this check at every corner, with setup up to 202 ps and hold up to
 184 ps short of flat at slow. The mode SDC files are written from the
 project's constraints after the routed tree is loaded, so their port
 budgets are plain numbers.

@@ -95,6 +95,9 @@ Own checks, bad inputs  ``build/selftest``                               ``OWN C
 Views and their check   ``build/views``, ``build/views/check``           ``VIEWS CHECK PASS``
 ======================  ===============================================  ==============================
 
+The views check now holds every figure to 3% of flat and ends with
+``VIEWS CHECK FAIL`` between the index points (section 5).
+
 ``SIGNOFF_ARGS=--record`` writes the run's figures to
 ``runs/signoff.csv``, where the sign-off command compares them on later
 runs. Among the own checks, ``make abutment-check`` places two instances
@@ -128,7 +131,8 @@ DRC, main and extra rules          0                0
 Density, Activ                     35% to 55%       36.38%
 Density, TopMetal2                 25% minimum      0%, left to the chip
 LVS, equivalence, bench            pass             pass
-Views check, abutted pair          pass             pass
+Abutted pair, 0.28 ns skew         slack >= 0       pass
+Models against flat, every figure  within 3%        miss (section 5)
 Own checks and bad inputs          pass             pass
 Sign-off verdict                   PASS             OPEN (TM2.c, tool)
 =================================  ===============  ==================
@@ -136,7 +140,7 @@ Sign-off verdict                   PASS             OPEN (TM2.c, tool)
 5. Open items
 =============
 
-One row stands in ``signoff/pending``:
+Two rows stand in ``signoff/pending`` for this release:
 
 * ``dabchick_enc:drc:rule/TM2.c`` (``tool:``). TopMetal2 is the chip's
   layer over the macro, and the chip fills it. The sign-off command
@@ -144,6 +148,14 @@ One row stands in ``signoff/pending``:
   minimum. ``make top-layer-check`` stands in: the final GDS holds no
   shape on TopMetal2 or TopVia2. The chip's own density run judges the
   rule over the chip.
+* ``views_check``, an own check unmet. The models are within 3% of flat
+  timing at every index point, but between the index points, in run
+  r020, the models of 1.0.1 have setup 3 / 7 / 37, hold 100 / 107 / 62,
+  delays 0 / 0 / 0 and output transitions 57 / 148 / 221 figures beyond
+  3% at slow / typ / fast. The setup and hold misses lie on figures
+  under 150 ps and are at most 4.0 ps off; the worst transition is
+  37.4 ps (6.6%) off, ``mbist_rdata[7]`` at 0.96 pF, fast (integration
+  notes, section 6).
 
 The other open items and weaknesses are listed in the README under
 Status.
