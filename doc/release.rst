@@ -240,7 +240,7 @@ tiles.
 1.1 is a functional ECO on the routed database of 1.0.1. Ports, pins,
 pin order, outline, macros, power grid and the placement of every cell
 that it keeps are those of 1.0.1; the sign-off command's ``frozen``
-check holds the database to them, with the 82 removed cells named in
+check holds the database to them, with the 15 removed cells named in
 ``signoff/dabchick_enc_1_1.frozen.toml``. The sources of 1.0.1 stay as
 they are, and ``eco/release_1_1.patch`` holds the changes to the RTL,
 the model and the benches, which the build applies to a copy.
@@ -299,8 +299,9 @@ in place, so that the cell, its place and its output net are kept.
 ==============================  ==================================================
 File                            Change from 1.0.1
 ==============================  ==================================================
-``dabchick_enc.gds``            214 new cells, 82 removed, 664 fill and decap
-                                cells replaced around them, their routing
+``dabchick_enc.gds``            138 cells added and 15 removed (run r020), 545
+                                fill and decap cells replaced around them, 369
+                                nets routed again
 ``dabchick_enc.v``              the patched netlist
 ``dabchick_enc_CORNER.lib``     timing models of the ECO's database
 ``dabchick_enc_CORNER.spef``    parasitics of the ECO's database
@@ -320,49 +321,47 @@ the causes it has read (interface description, section 2.3).
 8.3 Sign-off
 ------------
 
-Run r017, ``make signoff`` on a clean clone of commit da57530 with an
-empty build folder (``runs/r017_release_1_1.rst``), rebuilt 1.0.1 with
-every recorded figure equal to r016's and the verdict ``SIGNOFF OPEN``
-on TM2.c alone. It gave 1.1 ``SIGNOFF FAIL``: ``drc`` failed on the
-same TopMetal2 rule, whose pending row then named only the
-configuration of 1.0.1, and ``goals`` is open on ``nets_rerouted``
-(549 against the goal of 400). Commit 310b7a7 adds the TopMetal2 row
-for 1.1, and run r018 repeated the command in the same clone at that
-commit, with the sign-off of 1.1 run again alone after the first was
-killed for lack of memory. It gave 1.0.1 ``SIGNOFF OPEN`` on TM2.c alone
-and 1.1 ``SIGNOFF OPEN``, open on TM2.c (``tool:``) and on the
-``nets_rerouted`` goal, with every figure equal to r017's but the control mutants (95% with the
-bench of b50fb9d). Release 1.1
-is therefore not signed off.
+Run r020, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+commit a1c2db6 whose build folder began empty (``runs/r020_release_1_1.rst``),
+rebuilt 1.0.1 with every recorded figure equal to r016's and built 1.1
+on it. The sign-off command gave both ``SIGNOFF OPEN``, open on TM2.c
+alone (``tool:``): 28 checks passed for 1.0.1 and 30 for 1.1, ``frozen``,
+``rebuilt`` and ``goals`` among them. The ECO's goals are met: cells
+added 138 (goal 1,400), removed 15 (700), moved 0 (0), resized 0 (20),
+nets rerouted 369 (400).
 
 =================================  =================  =================
-Figure                             1.0.1, r017        1.1, r017
+Figure                             1.0.1, r020        1.1, r020
 =================================  =================  =================
-Setup, slow, func                  +0.342 ns          +0.302 ns
-Setup, slow, shift                 +1.664 ns          +1.646 ns
-Hold, fast, both modes             +0.071 ns          +0.061 ns
-Clock insertion / skew, slow       2.087 / 0.410 ns   2.088 / 0.410 ns
-Clock-pin slew, typical            90.8 ps            117.9 ps
-Power, workload run (estimate)     66.80 mW           67.00 mW
-Placed standard cells              57,721             57,853
+Setup, slow, func                  +0.342 ns          +0.284 ns
+Setup, slow, shift                 +1.664 ns          +1.659 ns
+Hold, fast, both modes             +0.071 ns          +0.064 ns
+Clock insertion / skew, slow       2.087 / 0.410 ns   2.091 / 0.410 ns
+Clock-pin slew, typical            90.8 ps            143.6 ps
+Power, workload run (estimate)     66.80 mW           67.01 mW
+Placed standard cells              57,721             57,851
 Registers                          9,938              9,979
-Cells added / removed / moved      n/a                211 / 82 / 0
-Cells resized / nets rerouted      n/a                0 / 549
+Cells added / removed / moved      n/a                138 / 15 / 0
+Cells resized / nets rerouted      n/a                0 / 369
+Abutted pair, hold at 0.28 ns      +0.010 ns          +0.007 ns
 =================================  =================  =================
 
-The margins of 1.0.1 are not all kept. The record gives each loss with
-its path and cause: 40 ps of setup at slow from two nets that the
-router moved beside the new wires, 10 ps of hold at fast from two new
-flops on the capture leaf of ``scan_in[7]``'s path, 27 ps of clock-pin
-slew from five new ``cfg_clk`` flops on a leaf 650 um away, and 4 ps of
-hold margin between abutted instances, whose cause was not traced. All
-stay within the specification's limits.
+The margins of 1.0.1 are not all kept, and all stay within the
+specification's limits. The record gives each loss with its path and
+cause: 58 ps of setup at slow from a net on the worst path that gained
+9 fF in the ECO's routing and a launch clock 9 ps later, 53 ps of
+clock-pin slew from five new ``cfg_clk`` flops on a leaf 530 to 650 um
+away, 7 ps of hold at fast on the path whose capture leaf takes two new
+flops, and 3 ps of hold margin between abutted instances, whose cause
+was not traced.
 
 8.4 Open items of 1.1
 ---------------------
 
-* ``dabchick_enc-1_1:goals:nets_rerouted``: 549 nets against the goal of
-  400, which left out the removed nets and the router's moves.
+* ``views_check``, an own check unmet, as for 1.0.1 (section 5): between
+  the index points, in run r020, the models of 1.1 have setup 3 / 6 /
+  25, hold 92 / 86 / 37, delays 0 / 0 / 0 and output transitions 58 /
+  148 / 221 figures beyond 3% at slow / typ / fast.
 * ``dabchick_enc-1_1:drc:rule/TM2.c`` (``tool:``), as for 1.0.1 (section 5).
 * The cause bits' crossing is checked for structure by the sign-off
   command and for timing by the bench's read-latency runs; no proof

@@ -38,6 +38,8 @@ r017   da57530   1.1 FAIL        +0.302    0         +0.061    0         1      
 r018   310b7a7   1.0.1 OPEN      +0.342    0         +0.071    0         1      1.161        ``r017_release_1_1.rst``
 r018   310b7a7   1.1 OPEN        +0.302    0         +0.061    0         1      1.165        ``r017_release_1_1.rst``
 r019   54a0002   1.1 FAIL        n/r       n/r       n/r       0         1      n/r          ``r019_eco_held_wires.rst``
+r020   a1c2db6   1.0.1 OPEN      +0.342    0         +0.071    0         1      1.161        ``r020_release_1_1.rst``
+r020   a1c2db6   1.1 OPEN        +0.284    0         +0.064    0         1      1.165        ``r020_release_1_1.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
 
 The RTL freeze and the outline derived from ``next`` are recorded in
@@ -66,5 +68,10 @@ named only the configuration of 1.0.1. Run r018 is the same command in
 the same clone at commit 310b7a7, with its flow stages up to date; its
 sign-off run of 1.1 was killed for lack of memory and repeated alone,
 which gave its row; the DRC count is TM2.c, now pending for 1.1 too.
-``runs/signoff.csv`` holds the figures that the sign-off command wrote
-in r018 for both releases (``SIGNOFF_ARGS=--record``).
+Run r020 is a whole ``make signoff`` from a clean clone whose build
+folder began empty on a new machine; it rebuilt 1.0.1 with every
+recorded figure equal to r016's and built and judged 1.1 with the held
+wires of r019, the first recorded ``SIGNOFF OPEN`` of 1.1 with every
+goal met. Its DRC count is TM2.c in both rows. ``runs/signoff.csv``
+holds the figures that the sign-off command wrote in r020 for both
+releases (``SIGNOFF_ARGS=--record``).

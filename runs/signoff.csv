@@ -20,16 +20,16 @@ dabchick_enc-1_1,bench_cycles,70488
 dabchick_enc-1_1,bench_first_pass_cycles,12505
 dabchick_enc-1_1,bench_load_end_ns,664829
 dabchick_enc-1_1,bench_load_start_ns,921
-dabchick_enc-1_1,cell_area_um2,1.16498e+06
+dabchick_enc-1_1,cell_area_um2,1.16495e+06
 dabchick_enc-1_1,core_area_um2,4.71919e+06
 dabchick_enc-1_1,die_area_um2,4.79567e+06
 dabchick_enc-1_1,excepted_endpoints,4372
 dabchick_enc-1_1,exceptions,11
-dabchick_enc-1_1,hold_slack_ns,0.060565
+dabchick_enc-1_1,hold_slack_ns,0.063969
 dabchick_enc-1_1,max_delays_ns,53.933
 dabchick_enc-1_1,period_ns,9.433
-dabchick_enc-1_1,power_mw,67.0029
-dabchick_enc-1_1,setup_slack_ns,0.301536
+dabchick_enc-1_1,power_mw,67.0093
+dabchick_enc-1_1,setup_slack_ns,0.283534
 dabchick_enc-1_1,synth_cells,39966
 dabchick_enc-1_1,timed_endpoints,43323
-dabchick_enc-1_1,wire_length_um,4.07006e+06
+dabchick_enc-1_1,wire_length_um,4.07143e+06

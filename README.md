@@ -27,14 +27,17 @@ Release 1.0 is commit ffd75a4 and release 1.0.1 is commit 1bcfb87, with
 the same layout and new views (`doc/release.rst`). Release 1.1 adds an
 error-cause register (ERROR at 0x08, the clear mask ERROR_CLEAR at 0x09)
 and the count-out of refused tiles. It is built as a functional ECO on
-the routed database of 1.0.1, with its pins, outline and placement kept,
-and is not yet signed off (section "Release 1.1" below).
+the routed database of 1.0.1, with its pins, outline and placement kept.
+Both releases stand at `SIGNOFF OPEN`, open on one TopMetal2 density
+rule alone, which the chip judges (run r020, section "Release 1.1"
+below).
 
-<img src="runs/eco_1_1_area.png" alt="Area changed by the ECO of release 1.1" width="480">
+<img src="runs/eco_1_1_area_r019.png" alt="Area changed by the ECO of release 1.1" width="480">
 
-The routed GDS of release 1.1 from run r017 (commit da57530) around the
-densest cluster of new cells, filled in yellow: 119 of the 214 cells
-that the ECO added (`runs/r017_release_1_1.rst`, section 4).
+The routed GDS of release 1.1 around the densest cluster of new cells,
+filled in yellow: 110 of the 212 new cells. Runs r019 (commit 54a0002)
+and r020 (commit a1c2db6) drew this picture byte for byte alike
+(`runs/r020_release_1_1.rst`, section 3).
 
 ## Targets and results
 
@@ -73,7 +76,7 @@ off by the command's own verdict.
 | Mutants, all / control | 85% / 70% | 100% / 95% | r016 | `1bcfb87` |
 | Coverage, lines / branches | 90% / 90% | 100% / 100% | r016 | `1bcfb87` |
 | Own checks and their bad inputs | pass | pass | r016 | `1bcfb87` |
-| Timing models against flat extracted timing, both with the sign-off derates (5% early and late on cells and nets, the model's as in integration notes 2.1), at every index point and every midpoint between them, three corners | 3% or 5 ps | pass | r016 | `1bcfb87` |
+| Timing models against flat extracted timing, both with the sign-off derates (5% early and late on cells and nets, the model's as in integration notes 2.1), every figure at every index point and every midpoint between them, three corners | 3% of flat | miss: at the index points every figure within 3%; between them, beyond 3% at slow / typ / fast, setup 3 / 7 / 37, hold 100 / 107 / 62, delays 0 / 0 / 0, output transitions 57 / 148 / 221; worst setup 3.0 ps on -7.6 ps (39.5%, `mbist_bm[1]`, slow), hold 2.0 ps on 0.4 ps (500%, `reg_wdata[12]`, slow), delay 2.9% (`reg_rdata[23]`, fast), transition 37.4 ps (6.6%, `mbist_rdata[7]`, fast) | r020 | `a1c2db6`, judged at `017abd2` |
 | Two abutted instances, setup at slow / hold at fast, with 0.28 ns of neighbour skew | slack >= 0 | +5.534 / +0.010 ns flat, +5.531 / +0.014 ns with the models | r016 | `1bcfb87` |
 | Antenna figures of the LEF view against the final database | every signal pin, within 1e-6 um2 | 370 pins | r016 | `1bcfb87` |
 | Scan shift from the STIL view, SRAM enables under `scan_en`, tied SRAM pins | pass | 8 chains, 56 enables low, 1,307 tied bits | r016 | `1bcfb87` |
@@ -82,63 +85,57 @@ off by the command's own verdict.
 
 The sign-off command's min and max RC corners are the kit's nominal
 extraction scaled by 0.88 and 1.12, so the fast and slow wire figures
-are estimates. Run r017 (commit da57530), a `make signoff` from a
-clean clone with an empty build folder, rebuilt 1.0.1 with every figure
-that the command records equal to r016's, and the same verdict.
+are estimates. Runs r017 (commit da57530) and r020 (commit a1c2db6,
+on a new machine), each a `make signoff` from a clean clone with an
+empty build folder, rebuilt 1.0.1 with every figure that the command
+records equal to r016's, and the same verdict. The row of the timing
+models gives r020's figures as the views check of commit 017abd2 judges
+them, at 3% of flat on every figure; it stands in `signoff/pending`
+as an unmet own check (`views_check`).
 
 ### Release 1.1
 
-**Run r019 (commit 54a0002, layout of the ECO with held wires):** the
-reworked ECO layout (swept cells reused in place, new cells on free
-Metal2, every other wire held) gave cells added 138, removed 15, moved 0,
-resized 0 and **nets rerouted 369 against the goal of 400**. `make
-FLOW_FROZEN=1 signoff-1-1` on it passed 29 checks, `frozen` among them;
-`drc` is open on TM2.c alone, and `goals` failed only because the
-pending row of `nets_rerouted` was still in the pending list when the
-run began (the command asks for it to be removed). Commit cb6d3be
-removes that row; the sign-off of 1.1 has not been run again since, so
-release 1.1 is not yet recorded as signed off, and the timing figures
-of the table below are still those of r017. Record:
-`runs/r019_eco_held_wires.rst`. `.ci/run` passed on a clean clone of
-commit 7c1464e with an empty HOME in 846 s.
-
-The table gives release 1.1 as run r017 built and judged it, beside
-release 1.0.1 from the same run. The figures of 1.1 rest on the same
-estimates as those of 1.0.1.
+Run r020 built release 1.1 on the database of 1.0.1 in the same `make
+signoff`, from the same empty build folder, and judged it with
+`signoff/dabchick_enc_1_1.toml`. The sign-off command gave `SIGNOFF
+OPEN`: 30 checks passed, `frozen`, `rebuilt` and `goals` among them, and
+only the TM2.c `tool:` row is open, as for 1.0.1. The ECO's layout step
+gave the counts of run r019 (commit 54a0002) and the same picture. The
+figures of 1.1 rest on the same estimates as those of 1.0.1. Record:
+`runs/r020_release_1_1.rst`; `runs/signoff.csv` holds the figures that
+the command recorded for both releases in r020.
 
 | Target | Limit or goal | 1.0.1 | 1.1 | Run | Commit |
 |---|---|---|---|---|---|
-| Setup at slow, func / shift | slack >= 0 | +0.342 / +1.664 ns | +0.302 / +1.646 ns | r017 | `da57530` |
-| Hold at fast, both modes | slack >= 0 | +0.071 ns | +0.061 ns | r017 | `da57530` |
-| Clock insertion / skew at slow (clk) | <= 2.7 / 0.6 ns | 2.087 / 0.410 ns | 2.088 / 0.410 ns | r017 | `da57530` |
-| Clock-pin slew, typical | <= 150 ps | 90.8 ps | 117.9 ps | r017 | `da57530` |
-| Power, workload run (estimate) | | 66.80 mW | 67.00 mW | r017 | `da57530` |
-| Cells after synthesis / placed / registers | | 39,531 / 57,721 / 9,938 | 39,966 / 57,853 / 9,979 | r017 | `da57530` |
-| Ports, pins, pin order, outline, placement against 1.0.1 (`frozen`) | unchanged | | unchanged | r017 | `da57530` |
-| Cells added / removed / moved / resized (goals) | <= 1,400 / 700 / 0 / 20 | | 211 / 82 / 0 / 0 | r017 | `da57530` |
-| Nets rerouted (goal) | <= 400 | | 549, open | r017 | `da57530` |
-| DRC, LVS, equivalence, RTL match, gate-level bench | pass | pass | pass, TM2.c as for 1.0.1 | r017 | `da57530` |
-| Views check, abutted pair (hold margin at 0.28 ns skew, flat) | pass | pass (+0.010 ns) | pass (+0.006 ns) | r017 | `da57530` |
-| Own checks on the ECO's database and GDS | pass | pass | pass | r017 | `da57530` |
+| Setup at slow, func / shift | slack >= 0 | +0.342 / +1.664 ns | +0.284 / +1.659 ns | r020 | `a1c2db6` |
+| Hold at fast, both modes | slack >= 0 | +0.071 ns | +0.064 ns | r020 | `a1c2db6` |
+| Clock insertion / skew at slow (clk) | <= 2.7 / 0.6 ns | 2.087 / 0.410 ns | 2.091 / 0.410 ns | r020 | `a1c2db6` |
+| Port-register window (clk) | <= 0.4 ns | 0.144 ns | 0.145 ns | r020 | `a1c2db6` |
+| Clock-pin slew, typical | <= 150 ps | 90.8 ps | 143.6 ps | r020 | `a1c2db6` |
+| Power, workload run (estimate) | | 66.80 mW | 67.01 mW | r020 | `a1c2db6` |
+| Cells after synthesis / placed / registers | | 39,531 / 57,721 / 9,938 | 39,966 / 57,851 / 9,979 | r020 | `a1c2db6` |
+| Ports, pins, pin order, outline, placement against 1.0.1 (`frozen`) | unchanged | | unchanged | r020 | `a1c2db6` |
+| Cells added / removed / moved / resized (goals) | <= 1,400 / 700 / 0 / 20 | | 138 / 15 / 0 / 0 | r020 | `a1c2db6` |
+| Nets rerouted (goal) | <= 400 | | 369 | r020 | `a1c2db6` |
+| DRC, LVS, equivalence, RTL match, gate-level bench | pass | pass, TM2.c open (`tool:`) | pass, TM2.c open (`tool:`) | r020 | `a1c2db6` |
+| Abutted pair, hold margin at 0.28 ns skew, flat / models | slack >= 0 | +0.010 / +0.014 ns | +0.007 / +0.011 ns | r020 | `a1c2db6` |
+| Timing models within 3% of flat, between the index points, setup / hold / delays / transitions beyond 3% at slow, typ, fast | 3% of flat | miss: 3, 7, 37 / 100, 107, 62 / 0, 0, 0 / 57, 148, 221 | miss: 3, 6, 25 / 92, 86, 37 / 0, 0, 0 / 58, 148, 221 | r020 | `a1c2db6`, judged at `017abd2` |
+| Own checks on the ECO's database and GDS | pass | pass | pass | r020 | `a1c2db6` |
 
-The sign-off command gave 1.1 `SIGNOFF FAIL` in r017: `drc` failed on
-TM2.c, because the pending row of that `tool:` fault then named only the
-configuration of 1.0.1, and `goals` is open on `nets_rerouted`. Commit
-310b7a7 adds the TM2.c row for 1.1. Run r018 repeated `make signoff` at
-that commit in the same clone, with its flow stages up to date. It gave
-1.0.1 `SIGNOFF OPEN` on TM2.c alone again, with every recorded figure
-equal. The views check, the own checks and all their bad inputs passed
-on 1.0.1, `make bad-eco-proof` among them, and the views check and the
-own checks passed on 1.1. The sign-off
-command on 1.1 was killed by the kernel for lack of memory about 24
-minutes into its run, while a CI run shared the machine. `make
-signoff-1-1 SIGNOFF_ARGS=--record` then ran alone in the same clone at
-the same commit (r018, second part) and gave 1.1 `SIGNOFF OPEN`: 29
-checks passed, `frozen` among them, and only the TM2.c `tool:` row and
-the `nets_rerouted` goal are open. Every loss of margin against 1.0.1 is given with its path
-and cause in `runs/r017_release_1_1.rst`, section 5, and release 1.1 in
-`doc/release.rst`, section 8. `runs/signoff.csv` holds the figures
-recorded by r018 for both releases.
+The goals are the ECO's own targets, set from the synthesized patch
+before its first layout run (`signoff/dabchick_enc_1_1.toml`). The ECO
+holds every wire that the patch does not need to change, lets swept
+cells of a copied gate's master take that gate in place, and moves new
+cells to free Metal2 (`doc/release.rst`, section 8.1).
+
+The margins of 1.0.1 are not all kept, and all stay within the
+specification's limits: setup at slow lost 58 ps, because the net that
+`_29045_` drives on the worst path gained 9 fF in the ECO's routing and
+the launch clock arrives 9 ps later; clock-pin slew rose by 53 ps to
+143.6 ps, at five new `cfg_clk` flops on an existing leaf 530 to 650 um
+away; hold at fast lost 7 ps on the path whose capture leaf takes two
+new flops; the hold margin of the abutted pair fell by 3 ps, for a cause
+not traced (`runs/r020_release_1_1.rst`, section 4).
 
 ## Status
 
@@ -167,11 +164,10 @@ Closed:
 - Timing models with tables over input transition and load, each corner
   written and timed in a session of its own. Their setup and hold tables
   hold the macro's own 5% derates, and their delay arcs take the chip's
-  (integration notes, section 2.1). They are checked against flat timing
-  with the sign-off derates on both sides, at every index point and
-  between them at three corners, and two abutted instances timed with
+  (integration notes, section 2.1). Two abutted instances timed with
   the models and flat agree within 4 ps on the pixel chain, with a
-  tolerated neighbour skew of 0.28 ns (section 2.2).
+  tolerated neighbour skew of 0.28 ns (section 2.2). The models' own
+  figures are held to flat at 3% (open, below).
 - Antenna figures on every signal pin of the LEF view, from the final
   database, checked against it by `make antenna-check` (section 6.1).
 - The scan chains as a STIL view, traced from the final netlist and held
@@ -203,24 +199,26 @@ Closed:
   through the flow's synthesis, every reused net proved equal by Yosys
   (`make bad-eco-proof` shows unequal pairs rejected), new flops stitched
   at the ends of chains 2 and 7, placement in free space with every
-  start cell fixed, repair on the patch's nets, incremental routing,
-  fill and GDS. Ports, pins, pin order, outline and placement of 1.0.1
-  are kept (`frozen`), and `make signoff` builds and judges both
-  releases from a clean checkout (r017).
-- The own checks and the views check with the pair on the ECO's database
-  and GDS (`make checks-1-1`).
+  start cell fixed, swept cells reused in place, new cells moved to
+  free Metal2, repair on the patch's nets, routing of the patch's nets
+  with every other wire held (`make bad-eco-splice` shows the DEF splice
+  refusing its bad inputs), fill and GDS. Ports, pins, pin order,
+  outline and placement of 1.0.1 are kept (`frozen`), every goal of the
+  ECO is met (369 rerouted nets against 400), and `make signoff` builds
+  and judges both releases from a clean checkout (r020).
+- Release 1.1, judged by run r020 at commit a1c2db6: `SIGNOFF OPEN`,
+  with only the `tool:` row of TM2.c open, as for 1.0.1.
+- The own checks and the pair check on the ECO's database and GDS
+  (`make checks-1-1`).
 
 Open:
 
-- Release 1.1 is not signed off. Its goal of at most 400 rerouted nets,
-  set from the synthesized patch before the first ECO run, is missed
-  with 549 (`signoff/pending`): the goal left out the 82 nets that the
-  patch removes and the 112 nets that the detailed router moved beside
-  the new wires. The margins of 1.0.1 are not all kept: setup at slow
-  lost 40 ps, hold at fast 10 ps, clock-pin slew rose by 27 ps and the
-  hold margin between abutted instances fell from 10 to 6 ps, all within
-  their limits (`runs/r017_release_1_1.rst`, section 5). The cause of the
-  last was not traced.
+- Release 1.1 keeps every limit but not every margin of 1.0.1: setup at
+  slow lost 58 ps, hold at fast 7 ps, clock-pin slew rose by 53 ps to
+  143.6 ps of 150 ps, and the hold margin between abutted instances fell
+  from 10 to 7 ps (`runs/r020_release_1_1.rst`, section 4). The routed
+  length of the `cfg_clk` leaf behind the slew was not measured, and the
+  causes of the shift-mode and pair losses were not traced.
 - The crossing of the cause bits is checked for structure by the
   sign-off command and in simulation by the bench; no proof covers the
   read-latency bound of four `cfg_clk` edges.
@@ -231,12 +229,22 @@ Open:
   `make top-layer-check` stands in for it: the final GDS holds no shape
   on TopMetal2 or TopVia2. Because of this row the verdict is
   `SIGNOFF OPEN`, not `SIGNOFF PASS`.
-- The worst setup path (+0.342 ns) runs from `coder_write` in the Co
-  slice to the residual buffer's data registers, a select that fans out
-  to 64 data bits along 770 um of the macro edge in half a period.
-- Output transitions of the timing models are not judged between index
-  points, where the flat value follows the driver's own Liberty table.
-  On the code chain of the abutted pair the models give 25 ps less setup
+- The worst setup path (+0.342 ns in 1.0.1, +0.284 ns in 1.1) runs from
+  `coder_write` in the Co slice to the residual buffer's data registers,
+  a select that fans out to 64 data bits along 770 um of the macro edge
+  in half a period.
+- The timing models miss the 3% of the statement of work between their
+  index points (`signoff/pending`, `views_check`). `make views-check`
+  holds every figure, setup, hold, delay and output transition, to 3%
+  of flat timing at three corners. At the index points every figure is
+  within 3%; between them, in run r020, 1.0.1's models have setup 3 / 7
+  / 37, hold 100 / 107 / 62, delays 0 / 0 / 0 and output transitions
+  57 / 148 / 221 figures beyond 3% at slow / typ / fast, and 1.1's
+  setup 3 / 6 / 25, hold 92 / 86 / 37, delays 0 / 0 / 0 and output
+  transitions 58 / 148 / 221. The setup and hold misses lie on figures under 150 ps and are
+  at most 4.0 ps off; the worst transition is 37.4 ps (6.6%) off,
+  `mbist_rdata[7]` at 0.96 pF, fast (integration notes, section 6). On
+  the code chain of the abutted pair the models give 25 ps less setup
   slack at slow than flat, on the safe side, for a cause not traced.
 - The antenna check holds the by-layer figures of 35 side pins only to
   their sum on the top layer, and no chip-level antenna tool has read
@@ -257,7 +265,8 @@ Open:
 - The decap cells add 84,383 instances. On an idle machine the route
   stage then took 27 minutes against 18, and the ECO 24 against 10. A
   whole `make signoff` from an empty build folder took 2 hours 21
-  minutes in run r016.
+  minutes in run r016 (1.0.1 alone) and 6 hours 7 minutes in run r020
+  (both releases, on a new machine, with routing 49 minutes).
 
 ## Use
 
@@ -291,7 +300,7 @@ floorplan and early sign-off checks.
 | `make own-checks-bad` | runs each own check on a bad input, which it must fail   |
 | `make flow-image`, `routed-image` | placed and routed pictures                   |
 | `make views`          | writes the hand-off views into `build/views`             |
-| `make views-check`    | models against flat timing with the sign-off derates, an abutted pair, and the LEF's antenna figures |
+| `make views-check`    | every figure of the models against 3% of flat timing with the sign-off derates, an abutted pair, and the LEF's antenna figures |
 | `make scan-sim`       | test setup and shift of the STIL chain view on the final netlist, SRAM enables watched |
 | `make sram-tie-check` | every tied SRAM pin of the final netlist at its value    |
 | `make sequence-sim`   | the power-up and scan-test sequences of the integration notes, RTL and netlist |
