@@ -103,7 +103,8 @@ only the TM2.c `tool:` row is open, as for 1.0.1. The ECO's layout step
 gave the counts of run r019 (commit 54a0002) and the same picture. The
 figures of 1.1 rest on the same estimates as those of 1.0.1. Record:
 `runs/r020_release_1_1.rst`; `runs/signoff.csv` holds the figures that
-the command recorded for both releases in r020.
+the command recorded for both releases in r020. `.ci/run` passed on a clean clone
+of commit d509456 with an empty HOME in 1,773 s.
 
 | Target | Limit or goal | 1.0.1 | 1.1 | Run | Commit |
 |---|---|---|---|---|---|
