@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/dabchick_enc.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 CI_DATABASE     = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci signoff-function ci-sim ci-x-check ci-formal ci-floorplan ci-early
+.PHONY: ci signoff-function ci-sim ci-x-check ci-formal ci-floorplan ci-early ci-antenna
 
 # Function checks of the sign-off command
 signoff-function:
@@ -29,4 +29,8 @@ ci-formal: formal formal-bad
 # The bench with its monitor of the coefficient buffers, and its probes
 ci-sim: sim sim-probes
 
-ci: model-test signoff-function signoff-function-1-1 ci-sim ci-x-check ci-formal flow-ci ci-floorplan ci-early
+# The strict antenna deck on its bad input, a GDS of two cells
+ci-antenna: bad-antenna-gds-check
+
+ci: model-test signoff-function signoff-function-1-1 ci-sim ci-x-check ci-formal flow-ci ci-floorplan ci-early \
+    ci-antenna

@@ -32,7 +32,7 @@ FLOW_PLACE_IN  := flow/sram_registers.tcl flow/global_connect.tcl
 FLOW_RESIZE_IN := flow/scan_stitch.tcl
 FLOW_CTS_IN    := flow/clock_tree.tcl flow/clock_repair.tcl
 FLOW_ROUTE_IN  := flow/global_route.tcl flow/decap.tcl
-FLOW_ECO_IN    := flow/eco.tcl flow/decap.tcl
+FLOW_ECO_IN    := flow/eco.tcl flow/decap.tcl flow/diodes.tcl
 FLOW_FILL_IN   := flow/metal_fill.tcl flow/metal_fill.py flow/activ_fill.py
 
 .PHONY: synth floorplan place cts route final eco fill flow-ci flow-report early check-floorplan \

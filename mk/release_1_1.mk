@@ -24,7 +24,7 @@ SRAM_MASTERS   ?= RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bi
 SRAM_DIR       ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 ECO11_PATCH_IN  = flow/eco_dump.tcl flow/eco_patch.py
-ECO11_LAYOUT_IN = flow/eco_functional.tcl flow/eco_access.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl \
+ECO11_LAYOUT_IN = flow/eco_functional.tcl flow/eco_access.tcl flow/diodes.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl \
                   $(FLOW_FILL_IN)
 
 .PHONY: eco-source eco-synth eco-patch eco-layout release-1-1

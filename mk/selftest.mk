@@ -35,6 +35,8 @@
 #                       (mk/views_scan.mk)
 #   bad-sram-tie-check  a netlist with one BIST enable tied high (mk/scan.mk)
 #   bad-sequence-sim    the scan test left without its reset (mk/sequence.mk)
+#   bad-antenna-gds-check  an inverter under a 20 x 20 um Metal2 plate whose
+#                       diode joins only through Metal3 (mk/antenna_gds.mk)
 #
 # own-checks-bad runs those of OWN_CHECKS_BAD_RUN, all of them unless it is
 # given, and fails if any check passed on its bad input or failed without
