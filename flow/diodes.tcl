@@ -1,8 +1,8 @@
 # ============================================================================
-# diodes.tcl    Antenna diodes beside the gates of input ports and SRAM inputs
+# diodes.tcl    Antenna diodes beside the gates of input ports and SRAM pins
 # ============================================================================
 
-# Two kinds of gate see metal that the router's antenna repair does not
+# Three kinds of gate see metal that the router's antenna repair does not
 # count in full:
 #
 # - A gate on the net of an input port has no driver inside the macro, and
@@ -11,21 +11,24 @@
 # - An SRAM input pin leads to gates inside the macro through the macro's
 #   own wire, which the memory's LEF gives as up to 45 um2 of Metal2 per
 #   0.2 um2 of gate, and which check_antennas leaves out.
+# - A gate that an SRAM output drives meets the SRAM's driver only through
+#   the SRAM's own wire, on whatever layers that takes inside the macro,
+#   which check_antennas does not see either.
 #
 # Each such gate therefore gets a diode of its own (sg13g2_antennanp,
 # 2.0 um2 of diffusion) in the free site nearest to it: beside the cell
-# for an input port's load, and outside the macro's halo, beyond the pin
-# registers that fill the rows there, for an SRAM input. The router mostly
-# joins so near a diode to its gate on the lowest routing layers, which
-# then protects the gate from every layer above, the chip's wire on the
-# pin included. make antenna-gds-check judges the result on the final GDS
-# (mk/antenna_gds.mk).
+# for the load of an input port or an SRAM output, and outside the
+# macro's halo, beyond the pin registers that fill the rows there, for an
+# SRAM input. The router mostly joins so near a diode to its gate on the
+# lowest routing layers, which then protects the gate from every layer
+# above, the chip's wire on a pin included. make antenna-gds-check judges
+# the result on the final GDS (mk/antenna_gds.mk).
 #
 # A gate that already has a diode, of this kind or of the router's
-# repair, on its net within reach (50 um for a cell, 100 um for an SRAM pin,
-# whose neighbouring rows the pin registers fill) is left as it is, so the
-# procedure may run again after later changes and adds only what is
-# missing.
+# repair, on its net within reach (50 um for the load of an input port,
+# 100 um at an SRAM, whose neighbouring rows the pin registers fill) is
+# left as it is, so the procedure may run again after later changes and
+# adds only what is missing.
 #
 # Sourced by flow/eco.tcl after the last repair of the routed database and
 # before its detailed placement, and by flow/eco_functional.tcl after the
@@ -34,8 +37,9 @@
 
 namespace eval diodes {
   variable master_name sg13g2_antennanp
-  # Reach in um by kind of gate: the load of an input port, an SRAM pin
-  variable reach [dict create port 50.0 sram 100.0]
+  # Reach in um by kind of gate: the load of an input port, an SRAM input
+  # pin, the load of an SRAM output
+  variable reach [dict create port 50.0 sram_in 100.0 sram_out 100.0]
   # Diodes added by the last call of diodes::insert: name, kind, gate x, y
   variable added {}
 }
@@ -132,18 +136,29 @@ proc diodes::insert {block prefix} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
       }
-      lassign [pin_centre $iterm] x y
-      lappend targets [list sram $net $x $y [beside_macro $inst $x $y $halo $width $height]]
+      if {[$iterm isInputSignal]} {
+        lassign [pin_centre $iterm] x y
+        lappend targets [list sram_in $net $x $y [beside_macro $inst $x $y $halo $width $height]]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          if {![$load isInputSignal] || [is_diode $cell] || [[$cell getMaster] isBlock]} {
+            continue
+          }
+          lassign [pin_centre $load] x y
+          lappend targets [list sram_out $net $x $y [list [expr {$x - $width / 2}] [expr {$y - $height / 2}]]]
+        }
+      }
     }
   }
-  set srams [expr {[llength $targets] - $ports}]
+  set kinds [dict create port 0 sram_in 0 sram_out 0]
+  foreach target $targets {
+    dict incr kinds [lindex $target 0]
+  }
 
   set count 0
   set skipped 0
@@ -167,8 +182,9 @@ proc diodes::insert {block prefix} {
     lappend added [list $name $kind $x $y]
     incr count
   }
-  puts "Diodes: $ports gates on input port nets and $srams SRAM input pins;\
-        $count diodes added, $skipped gates already had one within reach"
+  puts "Diodes: [dict get $kinds port] gates on input port nets, [dict get $kinds sram_in] SRAM input pins\
+        and [dict get $kinds sram_out] gates on SRAM outputs; $count diodes added, $skipped gates\
+        already had one within reach"
   return $count
 }
 
@@ -180,7 +196,7 @@ proc diodes::report {block} {
   variable added
   variable reach
   set dbu [$block getDbUnitsPerMicron]
-  set distances [dict create port {} sram {}]
+  set distances [dict create port {} sram_in {} sram_out {}]
   set far {}
   foreach entry $added {
     lassign $entry name kind x y
