@@ -47,13 +47,16 @@ repair_design -slew_margin 15 -cap_margin 15 -verbose
 # derate, which took about 0.02 ns off the ECO's own figure in r011, so
 # the ECO repairs to 0.08 ns to keep 0.05 ns at sign-off.
 repair_timing -hold -hold_margin 0.08 -verbose
-
-# Every gate on an input port's net and every SRAM input gets a diode
-# beside it, after the last repair, so that no later cell on those nets
-# goes without one (flow/diodes.tcl).
-source [file join $::env(DESIGN_DIR) diodes.tcl]
-diodes::insert $block PIN_DIODE_
 detailed_placement
+
+# Every gate on an input port's net, every SRAM input and every gate on
+# an SRAM output gets a diode beside it, after the last repair has been
+# legalized, so that no later cell on those nets goes without one and each
+# diode goes beside its gate's final place (flow/diodes.tcl).
+source [file join $::env(DESIGN_DIR) diodes.tcl]
+if {[diodes::insert $block PIN_DIODE_]} {
+  detailed_placement
+}
 check_placement -verbose
 diodes::report $block
 

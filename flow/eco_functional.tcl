@@ -146,12 +146,14 @@ repair_design -slew_margin 15 -cap_margin 15 -verbose
 # Sign-off scales the fast corner's capacitance by 0.88 with a 5% derate,
 # so hold is repaired to 0.08 ns to keep 0.05 ns there.
 repair_timing -hold -hold_margin 0.08 -verbose
-# A new gate on an input port's net or a new SRAM input gets a diode
-# beside it, as in the routed database that the patch starts from
-# (flow/diodes.tcl).
-source [file join [file dirname [info script]] diodes.tcl]
-diodes::insert $block PIN_DIODE_ECO_
 eco_legalize $block $start
+# A new gate on an input port's net or an SRAM output, or a new SRAM
+# input, gets a diode beside its legalized place, as in the routed
+# database that the patch starts from (flow/diodes.tcl).
+source [file join [file dirname [info script]] diodes.tcl]
+if {[diodes::insert $block PIN_DIODE_ECO_]} {
+  eco_legalize $block $start
+}
 eco_access $block $start $skip
 eco_legalize $block $start
 check_placement -verbose

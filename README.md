@@ -295,9 +295,9 @@ floorplan and early sign-off checks.
 | `make check-floorplan`| holds the placed design to the floorplan targets and the pin order |
 | `make early`          | `signoff run --early` on the placed database             |
 | `make cts`, `route`, `final` | clock tree, routing, filler cells and GDS         |
-| `make eco`            | last slew, fanout and hold repairs on the routed database, then Activ and metal fill in the GDS |
+| `make eco`            | last slew, fanout and hold repairs on the routed database, the diodes of input ports and SRAM pins, then Activ and metal fill in the GDS |
 | `make stage-repeat`   | reruns the resize stage at several environment sizes     |
-| `make own-checks`     | scan shift, four-state, clock, floorplan, formal, abutment and top-layer checks on the final design |
+| `make own-checks`     | scan shift, four-state, clock, floorplan, formal, abutment, top-layer, SRAM tie, sequence and GDS antenna checks on the final design |
 | `make own-checks-bad` | runs each own check on a bad input, which it must fail   |
 | `make flow-image`, `routed-image` | placed and routed pictures                   |
 | `make views`          | writes the hand-off views into `build/views`             |
@@ -307,6 +307,7 @@ floorplan and early sign-off checks.
 | `make sequence-sim`   | the power-up and scan-test sequences of the integration notes, RTL and netlist |
 | `make abutment-check` | two instances of the final GDS edge to edge, DRC across the seam |
 | `make top-layer-check`| the final GDS holds no shape on TopMetal2 or TopVia2, the chip's layers |
+| `make antenna-gds-check` | a stricter copy of the kit's antenna deck on the final GDS, where a driver or diode protects a gate only from the layer that joins them |
 | `make signoff`        | rebuilds what changed to GDS for both releases, runs `signoff` on each and beside it the views check, the own checks and their bad inputs |
 | `make eco-source`     | applies `eco/release_1_1.patch` to a copy of the sources in `build/eco/source` |
 | `make eco-synth`, `eco-patch`, `eco-layout` | the ECO of release 1.1: synthesis of the patched RTL, the proved patch, placement, repair, routing, fill and GDS |
@@ -342,7 +343,7 @@ repository.
 | Yosys with `read_slang` | synthesis front end                           |
 | SymbiYosys with Yices   | induction proof                               |
 | Verilator, Icarus       | bench, scan and four-state simulation         |
-| KLayout                 | layout pictures, GDS, abutment DRC            |
+| KLayout                 | layout pictures, GDS, abutment DRC, antenna deck |
 | Python 3                | reference model and case generator            |
 | IHP SG13G2 PDK          | cells, SRAM macros, rules                     |
 
