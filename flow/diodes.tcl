@@ -225,3 +225,45 @@ proc diodes::report {block} {
     utl::error FLW 961 "[llength $far] diodes lie beyond the reach of their gates: [lrange $far 0 9]"
   }
 }
+
+# The GDS deck adds the gate's own Metal1 to each cumulative ratio, which
+# check_antennas leaves out: one gate read 201.0 on the GDS against 198.6
+# in the router's count. The repair that follows each routing of the
+# routed database therefore works to 90% of every routing layer's
+# cumulative limit without a diode (ANTENNACUMAREARATIO, 200 in the
+# kit), and diodes::restore puts the kit's limits back before the last
+# check and before the database is written.
+namespace eval diodes {
+  variable margin 0.9
+  variable limits {}
+}
+
+proc diodes::tighten {} {
+  variable margin
+  variable limits
+  set limits {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} {
+      continue
+    }
+    set rule [$layer getDefaultAntennaRule]
+    set car [$rule getCAR]
+    if {$car > 0} {
+      lappend limits [$layer getName] $car
+      $rule setCAR [expr {$car * $margin}]
+    }
+  }
+  if {![llength $limits]} {
+    utl::error FLW 962 "No routing layer has a cumulative antenna limit to tighten."
+  }
+  puts "Diodes: antenna repair to [expr {round($margin * 100)}]% of the cumulative limits: $limits"
+}
+
+proc diodes::restore {} {
+  variable limits
+  set tech [[ord::get_db] getTech]
+  foreach {name car} $limits {
+    [[$tech findLayer $name] getDefaultAntennaRule] setCAR $car
+  }
+  set limits {}
+}

@@ -101,12 +101,16 @@ source $::env(PRE_DETAIL_ROUTE_TCL)
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) eco_route_drc.rpt] -verbose 1]
 detailed_route {*}$route_args
 
+# Repair to 90% of the cumulative limits, then the last check at the
+# kit's own (flow/diodes.tcl).
+diodes::tighten
 set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas
   detailed_route {*}$route_args
   incr round
 }
+diodes::restore
 if {[check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]]} {
   utl::error FLW 940 "Antenna violations remain after the ECO."
 }

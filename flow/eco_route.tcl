@@ -180,6 +180,10 @@ eco_route_clean $block $route_args $drc_report
 # Diodes go into free space; every other cell stays where it is.
 # Antenna repair needs the global router's own routing of the nets that
 # are not held.
+# The repair works to 90% of the cumulative limits, and the last check
+# to the kit's own (flow/diodes.tcl).
+source [file join [file dirname [info script]] diodes.tcl]
+diodes::tighten
 set round 0
 if {[check_antennas]} {
   source $::env(FASTROUTE_TCL)
@@ -206,6 +210,7 @@ while {[check_antennas] && $round < 3} {
   eco_route_clean $block $route_args $drc_report
   incr round
 }
+diodes::restore
 if {[check_antennas -report_file [file join $reports eco_1_1_antennas.log]]} {
   utl::error FLW 952 "Antenna violations remain after the ECO."
 }
