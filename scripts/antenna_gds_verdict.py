@@ -3,13 +3,33 @@
 
 Reads the deck's report database (lyrdb) and its log. Passes only when
 the deck ran to its last rule and the report holds no marker. Prints,
-for each rule with markers, the count and the first places.
+for each rule with markers, the count and the first ten, each with its
+gate's place and the cumulative ratio that the rule judged.
 """
 import argparse
+import re
 import sys
 import xml.etree.ElementTree as ET
 
 LAST_STEP = "Executing rule Ant.i"
+
+# The deck's name of the cumulative ratio that each rule judges
+SUMS = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3",
+        "Metal4": "sum_m1_m4", "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1",
+        "TopMetal2": "sum_m1_tm2", "Via1": "sum_v1", "Via2": "sum_v1_v2",
+        "Via3": "sum_v1_v3", "Via4": "sum_v1_v4", "TopVia1": "sum_v1_tv1",
+        "TopVia2": "sum_v1_tv2"}
+VALUE = re.compile(r"^\[#(\w+)\] float: (\S+)$")
+
+
+def describe(rule, values):
+    """Place of a marker and, for a ratio rule, the ratio it judged."""
+    place = next((v for v in values if v.startswith("polygon") or v.startswith("box")), "")
+    figures = dict(m.groups() for m in map(VALUE.match, values) if m)
+    layer = rule.split("_", 1)[1] if "_" in rule else ""
+    if SUMS.get(layer) in figures:
+        return f"{place}, ratio {float(figures[SUMS[layer]]):.1f}"
+    return place
 
 
 def main():
@@ -40,7 +60,7 @@ def main():
     for item in root.find("items").findall("item"):
         rule = (item.findtext("category") or "").strip("'")
         values = [v.text or "" for v in item.iter("value")]
-        found.setdefault(rule, []).append(values[0] if values else "")
+        found.setdefault(rule, []).append(describe(rule, values))
     print(f"Antenna deck: {len(rules)} rules, {sum(len(v) for v in found.values())} markers")
     for rule in sorted(found):
         places = found[rule]
