@@ -227,8 +227,7 @@ proc diodes::report {block} {
 }
 
 # The GDS deck adds the gate's own Metal1 to each cumulative ratio, which
-# check_antennas leaves out: one gate read 201.0 on the GDS against 198.6
-# in the router's count. The repair that follows each routing of the
+# check_antennas leaves out. The repair that follows each routing of the
 # routed database therefore works to 90% of every routing layer's
 # cumulative limit without a diode (ANTENNACUMAREARATIO, 200 in the
 # kit), and diodes::restore puts the kit's limits back before the last
