@@ -627,27 +627,29 @@ flat figure. Both sides are timed with the sign-off derates, the flat
 design on every cell and net and the model as section 2.1 gives. At the
 index points the models give the flat figures they were filled from, and
 every figure is within 3%. Between them the models of both releases miss
-3% at every corner (table below, models of release 1.0.1, run r020), for
+3% at every corner (table below, models of release 1.0.2, run r021), for
 two causes. A table read by linear interpolation between its points is
 off a curved setup or hold figure by up to 4.5 ps, which is more than 3%
 of any figure under 150 ps: the setup and hold misses are all on figures
-of that size, most under 50 ps. The flat transition at an output bends,
-or jumps, where the driver's load crosses a point of the driver's own
-Liberty table, which interpolation cannot follow. Delays
-stay within 3% (2.9% at most, ``reg_rdata[23]`` at 0.96 pF, fast).
+of that size, 113 ps at most, and none is more than 4.2 ps off. The flat
+transition at an output bends, or jumps, where the driver's load crosses
+a point of the driver's own Liberty table, which interpolation cannot
+follow. Delays miss 3% on ``reg_rdata[12]`` alone, falling at 0.96 pF,
+by 3.1% at slow and at fast.
 
 ======  ==================  ==================  ==================  ====================
 Corner  Setup beyond 3%     Hold beyond 3%      Delays beyond 3%    Transitions beyond 3%
 ======  ==================  ==================  ==================  ====================
-slow    3 of 7,334          100 of 7,334        0 of 11,424         57 of 5,712
-typ     7 of 8,028          107 of 8,028        0 of 11,072         148 of 5,536
-fast    37 of 8,852         62 of 8,852         0 of 12,240         221 of 6,120
+slow    3 of 7,260          109 of 7,260        4 of 11,560         59 of 5,780
+typ     5 of 7,750          133 of 7,750        0 of 11,560         158 of 5,780
+fast    12 of 8,448         132 of 8,448        2 of 11,832         220 of 5,916
 ======  ==================  ==================  ==================  ====================
 
 The worst transition is 37.4 ps (6.6%) off flat, ``mbist_rdata[7]``
-falling at 0.96 pF, fast; the worst setup and hold figures are a few
-picoseconds off figures under 10 ps, such as 3.0 ps on a setup time of
--7.6 ps (``mbist_bm[1]``, slow). The models of release 1.0, whose check
+falling at 0.96 pF, fast, and the largest 69.9 ps (4.4%),
+``reg_rdata[12]`` rising at 0.96 pF, slow; the worst setup and hold
+figures are a few picoseconds off figures under 10 ps, such as 1.9 ps on
+a setup time of 2.9 ps (``mbist_bm[0]``, slow). The models of release 1.0, whose check
 tables were filled without derates, fail this check at every corner, with setup up to 202 ps and hold up to
 184 ps short of flat at slow. The mode SDC files are written from the
 project's constraints after the routed tree is loaded, so their port
@@ -679,8 +681,8 @@ Statement                            Content
 
 The gate and diffusion areas are given once for all layers where the
 macro's wiring from the pin to them stays on the pin's layer and below,
-which holds on all 246 north pins (TopMetal1) and on 89 of the 124 side
-pins (Metal3). On the other 35 side pins the route to the cell climbs to
+which holds on all 246 north pins (TopMetal1) and on 102 of the 124 side
+pins (Metal3). On the other 22 side pins the route to the cell climbs to
 Metal4 or Metal5, and the figures are given by layer from the first layer
 that reaches them. Outputs carry no gate area, and ``reg_wdata[30]`` and
 ``reg_wdata[31]``, which reach nothing inside, carry only their pin metal.
@@ -689,16 +691,30 @@ No maximum-ratio or side-area statements are written.
 ``make antenna-check``, part of ``make views-check``, recomputes every
 figure from a DEF of the final database and the kit's LEF files without
 the database's own antenna data, and fails on a pin without figures or on
-any figure more than 1e-6 um2 off. For the 35 pins given by layer it holds
+any figure more than 1e-6 um2 off. For the 22 pins given by layer it holds
 the top layer's figure to the net's sum and does not trace which layer
 first reaches each gate. The chip's antenna check can rely on these
-figures for the macro's part of each port net. The macro's inner nets
-were repaired and checked by the flow against the kit's rules in the
-technology LEF, and ``check_antennas``, run once by hand on the final
-database of this layout, found no net and no pin violation. The largest metal on a port net is 587 um2
-(``mbist_rdata[63]``, an output), and the largest ratio of metal to gate
-area is on ``mbist_bm[1]`` (5,316, with 4.03 um2 of diodes inside). The
-smallest gate area on a connected input is 0.1092 um2, on 105 inputs.
+figures for the macro's part of each port net.
+
+Every gate that an input pin reaches inside the macro has a diode of
+its own (``sg13g2_antennanp``, 2.0154 um2 of diffusion) in the free site
+nearest to it, or a diode of the router within 50 um, so every connected input
+pin carries an ``ANTENNADIFFAREA`` of at least 2.0154 um2, and the
+chip's wire on the pin meets only gates with a diode beside them. The
+SRAM inputs and the gates that the SRAM
+outputs drive have diodes beside them too, since their metal inside the
+memories is not in the router's count (``flow/diodes.tcl``). The macro's
+inner nets are repaired by the flow to 90% of the kit's cumulative
+limit in the technology LEF, and ``check_antennas`` passes on the final
+database of each release at the limit itself. ``make antenna-gds-check``
+runs a stricter copy of the kit's antenna deck on the final GDS, with
+the metal and gates inside the SRAMs, where a driver or diode protects a
+gate only from the layer that joins them: in run r021 it found no marker
+on either release. The largest metal on a port net is 587 um2
+(``mbist_rdata[63]``, an output), and the largest ratio of metal to gate area
+on an input is on ``mbist_bm[0]`` (4,757, with 4.03 um2 of diodes
+inside). The smallest gate area on a connected input is 0.1092 um2, on
+105 inputs. The figures are those of run r021.
 
 7. Estimated figures
 ====================

@@ -366,3 +366,136 @@ was not traced.
 * The cause bits' crossing is checked for structure by the sign-off
   command and for timing by the bench's read-latency runs; no proof
   covers the bound of four ``cfg_clk`` edges.
+
+9. Releases 1.0.2 and 1.1.1
+===========================
+
+Releases 1.0.2 and 1.1.1 are 1.0.1 and 1.1 with antenna diodes added on
+the routed database. Their logic, ports, pins, pin order, outline,
+macros and power grid are those of 1.0.1 and 1.1, and so is the place
+of every cell but 226 inverters (``sg13g2_inv_1``: 222 that clock the
+SRAM pin registers, three loads of the clock tree and one in logic),
+which the legalization of the diodes moved by 0.5 to 34 um (median
+18.5 um). The diodes take free sites, and
+the nets that they join or whose cells moved are routed again. VERSION
+reads as in 1.0.1 and 1.1. Run r021 built both at commit 9a8c8ca; the
+commits after it change comments, documents and the printout of
+``make antenna-gds-check`` only.
+
+The GDS of 1.0.1 and 1.1 break the kit's antenna rule. Measured with
+the deck of ``make antenna-gds-check`` on the GDS of 1.0.1 (rebuilt in
+run r021 from its routed database), the cumulative ratio on TopMetal1
+reaches 210 to 267 against 200 at the gates of eleven input ports,
+``mbist_wdata[44]``, ``[45]``, ``[46]``, ``[48]``, ``[49]``, ``[54]``
+and ``[63]``, ``reg_addr[3]`` to ``[5]`` and ``mbist_sel[2]``, and 200.8
+at the gate of ``reg_we``; one inner gate (``u_slice_y.u_coder.rd_addr[8]``,
+scan data input) stands at 201.0 from Metal2 up. ``check_antennas``
+passes them, since it counts neither the pin of an input port nor the
+gate's own Metal1, and the kit's antenna deck passes most of them, since
+it counts a driver or diode on the net through whatever metal joins it.
+1.1 is built on the routed database of 1.0.1 and keeps these nets.
+
+9.1 Changes
+-----------
+
+* After the last repair of the routed database, ``flow/diodes.tcl`` puts
+  a diode (``sg13g2_antennanp``) in the free site nearest to every gate
+  on an input port's net, to every SRAM input pin and to every gate that
+  an SRAM output drives, unless a diode already stands on the net within
+  reach (50 um, and 100 um at the SRAMs, whose neighbouring rows the pin
+  registers fill). In run r021 it added 101 diodes for the 198 gates
+  on input port nets (97 already had one of the router's),
+  2,016 for the 2,018 SRAM input pins and 416 for the gates on SRAM
+  outputs: 2,533 in all, at most 43, 59 and 36 um from their gates
+  (medians 3.5, 29.4 and 19.5 um).
+* The antenna repair of that stage works to 90% of each layer's
+  cumulative limit and checks at the limit itself, since the GDS deck
+  adds the gate's own Metal1 to the sum, which ``check_antennas`` leaves
+  out. In run r021 the repair added 64 diodes in two rounds, on 31 and
+  then 3 nets.
+* The ECO of 1.1.1 runs the diode step again after the patch's repair;
+  it found every gate served and added none. Its routing repairs
+  antennas to 90% of the limit as well.
+* ``make antenna-gds-check`` joins the own checks of both releases: a
+  stricter copy of the kit's antenna deck, made at run time, on the
+  final GDS, where a driver or diode protects a gate only from the
+  metal layer that joins them, and every marker fails. Its bad input,
+  an inverter under a 20 x 20 um Metal2 plate whose diode joins only
+  through Metal3, fails it, and passes the kit's own deck.
+
+9.2 Views the chip takes again
+------------------------------
+
+==============================  ==================================================
+File                            Change
+==============================  ==================================================
+``dabchick_enc.gds``            the diodes, and the routes of the nets that they
+                                join
+``dabchick_enc.v``              the diodes
+``dabchick_enc.lef``            ``ANTENNADIFFAREA`` of at least 2.0154 um2 on
+                                every connected input pin, and the new metal
+                                figures of the input nets (integration notes, 6.1)
+``dabchick_enc_CORNER.lib``     timing models of the new database
+``dabchick_enc_CORNER.spef``    parasitics of the new database
+==============================  ==================================================
+
+The synthesized netlist, the scan chain order and the mode SDC files of
+1.0.2 are those of 1.0.1 byte for byte (compared with 1.0.1 rebuilt from
+the same routed database in run r021), and so are the pin order file,
+the outline and the power feed. The LEF of 1.0.2 gives 22 pins by layer,
+against 35 in 1.0.1, since the input nets were routed again with their
+diodes and more of them now stay on the pin's layer and below, and 99
+more input pins carry an
+``ANTENNADIFFAREA``. The LEF of 1.1.1 holds the same pins with the same
+statements as that of 1.0.2, in another order (the supply pins first).
+
+9.3 Sign-off
+------------
+
+Run r021, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+whose build folder began empty (``runs/r021_antenna_diodes.rst``), built
+1.0.2 and 1.1.1 on it and judged both. The sign-off command gave both
+``SIGNOFF OPEN``, open on TM2.c alone (``tool:``): 28 checks passed for
+1.0.2 and 30 for 1.1.1, ``frozen``, ``rebuilt`` and ``goals`` among
+them. The ECO's goals are met: cells added 138 (goal 1,400), removed 15
+(700), moved 0 (0), resized 0 (20), nets rerouted 371 (400). The own
+checks passed on both releases, ``antenna-gds-check`` among them, and
+every bad input failed its check.
+
+=================================  ===============  ===============  ===============
+Figure                             1.0.1, r020      1.0.2, r021      1.1.1, r021
+=================================  ===============  ===============  ===============
+Setup, slow, func                  +0.342 ns        +0.174 ns        +0.174 ns
+Setup, slow, shift                 +1.664 ns        +1.596 ns        +1.596 ns
+Hold, fast, both modes             +0.071 ns        +0.070 ns        +0.064 ns
+Clock insertion / skew, slow       2.087 / 0.410    2.176 / 0.384    2.176 / 0.384
+Clock-pin slew, typical            90.8 ps          90.3 ps          123.1 ps
+Power, workload run (estimate)     66.80 mW         67.02 mW         67.22 mW
+Placed standard cells              57,721           60,313           60,443
+Static drop, VDD                   0.078%           0.088%           0.088%
+Abutted pair, hold at 0.28 ns      +0.010 ns        +0.007 ns        +0.003 ns
+GDS antenna check, gates over      13               0                0
+=================================  ===============  ===============  ===============
+
+The margins of 1.0.1 are not all kept, and all stay within the
+specification's limits. The record gives each loss with its path and
+cause where it was traced: 168 ps of setup at slow on the path to
+``u_slice_y.u_resid_ram.req_q``, whose last net the detailed router
+took around the new diode routes at the residual SRAM's pin edge
+(95 fF for 70 fF), and 89 ps of clock insertion from the ``clk`` port
+net, which takes its diode and was routed again (174 fF for 134 fF).
+The losses in shift-mode setup and in the pair's hold margin were not
+traced.
+
+9.4 Open items of 1.0.2 and 1.1.1
+---------------------------------
+
+* ``views_check``, an own check unmet: between the index points, in run
+  r021, the models of 1.0.2 have setup 3 / 5 / 12, hold 109 / 133 / 132,
+  delays 4 / 0 / 2 and output transitions 59 / 158 / 220 figures beyond
+  3% at slow / typ / fast, and those of 1.1.1 setup 3 / 4 / 12, hold
+  117 / 90 / 102, delays 4 / 0 / 2 and output transitions 59 / 158 /
+  220 (integration notes, section 6).
+* ``dabchick_enc:drc:rule/TM2.c`` and ``dabchick_enc-1_1:drc:rule/TM2.c``
+  (``tool:``), as for 1.0.1 (section 5).
+* The cause bits' crossing of 1.1.1, as for 1.1 (section 8.4).

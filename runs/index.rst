@@ -40,6 +40,8 @@ r018   310b7a7   1.1 OPEN        +0.302    0         +0.061    0         1      
 r019   54a0002   1.1 FAIL        n/r       n/r       n/r       0         1      n/r          ``r019_eco_held_wires.rst``
 r020   a1c2db6   1.0.1 OPEN      +0.342    0         +0.071    0         1      1.161        ``r020_release_1_1.rst``
 r020   a1c2db6   1.1 OPEN        +0.284    0         +0.064    0         1      1.165        ``r020_release_1_1.rst``
+r021   9a8c8ca   1.0.2 OPEN      +0.174    0         +0.070    0         1      1.176        ``r021_antenna_diodes.rst``
+r021   9a8c8ca   1.1.1 OPEN      +0.174    0         +0.064    0         1      1.179        ``r021_antenna_diodes.rst``
 =====  ========  ==============  ========  ========  ========  ========  =====  ===========  ===============================
 
 The RTL freeze and the outline derived from ``next`` are recorded in
@@ -73,5 +75,11 @@ folder began empty on a new machine; it rebuilt 1.0.1 with every
 recorded figure equal to r016's and built and judged 1.1 with the held
 wires of r019, the first recorded ``SIGNOFF OPEN`` of 1.1 with every
 goal met. Its DRC count is TM2.c in both rows. ``runs/signoff.csv``
-holds the figures that the sign-off command wrote in r020 for both
-releases (``SIGNOFF_ARGS=--record``).
+held the figures that the sign-off command wrote in r020 for both
+releases (``SIGNOFF_ARGS=--record``). Run r021 built releases 1.0.2 and
+1.1.1, with antenna diodes on the routed database, from a clean clone
+whose build folder began empty at commit 2865c3e, with the ECO stage
+and every step after it run again at commit 9a8c8ca; its sign-off run
+of 1.1.1 was killed for lack of memory and repeated alone, which gave
+its row. Its DRC count is TM2.c in both rows, and ``runs/signoff.csv``
+holds the figures that it wrote for both releases.

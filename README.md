@@ -28,9 +28,15 @@ the same layout and new views (`doc/release.rst`). Release 1.1 adds an
 error-cause register (ERROR at 0x08, the clear mask ERROR_CLEAR at 0x09)
 and the count-out of refused tiles. It is built as a functional ECO on
 the routed database of 1.0.1, with its pins, outline and placement kept.
-Both releases stand at `SIGNOFF OPEN`, open on one TopMetal2 density
-rule alone, which the chip judges (run r020, section "Release 1.1"
-below).
+The GDS of 1.0.1 and 1.1 break the kit's antenna rule at 13 gates,
+twelve of them on input port nets. Releases 1.0.2 and 1.1.1 replace
+them: the same logic and placement but for 226 inverters moved by up to
+34 um, with a diode beside every gate on an input port's net, at every
+SRAM input pin and at every gate that an SRAM output drives, added on
+the routed database, and a stricter antenna check on the final GDS,
+which both pass (`doc/release.rst`, section 9). Both stand at `SIGNOFF
+OPEN`, open on one TopMetal2 density rule alone, which the chip judges
+(run r021, below).
 
 <img src="runs/eco_1_1_area_r019.png" alt="Area changed by the ECO of release 1.1" width="480">
 
@@ -41,11 +47,12 @@ and r020 (commit a1c2db6) drew this picture byte for byte alike
 
 ## Targets and results
 
-Each figure comes from run r016, a `make signoff SIGNOFF_ARGS=--record`
-on a clean clone of commit 1bcfb87 whose build folder began empty
-(`runs/r016_release.rst`). Its routed database is that of run r015
-(release 1.0) byte for byte, and every sign-off figure equals r015's. The sign-off command's verdict is
-`SIGNOFF OPEN`: every check passes except one global density rule of
+Each figure is that of release 1.0.2 and comes from run r021, a `make
+signoff SIGNOFF_ARGS=--record` on a clean clone whose build folder began
+empty at commit 2865c3e, and whose ECO stage and every step after it ran
+again at commit 9a8c8ca, which changed only the ECO stage's antenna
+repair (`runs/r021_antenna_diodes.rst`). The sign-off command's verdict
+is `SIGNOFF OPEN`: every check passes except one global density rule of
 the kit's deck, TopMetal2's (TM2.c), which stands in `signoff/pending`
 as a fault of the command's judgement of a block (`tool:`), with
 `make top-layer-check` in its place. The macro is therefore not signed
@@ -53,75 +60,84 @@ off by the command's own verdict.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Setup at slow, func | 9.433 ns, slack >= 0 | +0.342 ns | r016 | `1bcfb87` |
-| Setup at slow, shift | 40 ns, slack >= 0 | +1.664 ns | r016 | `1bcfb87` |
-| Hold at fast, both modes | slack >= 0 | +0.071 ns | r016 | `1bcfb87` |
-| Constrained ports and endpoints, exceptions | pass | pass | r016 | `1bcfb87` |
-| Clock insertion, slow | <= 2.7 ns | 2.087 ns | r016 | `1bcfb87` |
-| Clock skew, slow | <= 0.6 ns | 0.410 ns | r016 | `1bcfb87` |
-| Port-register window, slow | <= 0.4 ns | 0.144 ns | r016 | `1bcfb87` |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over | r016 | `1bcfb87` |
-| Global route overflow, routing violations | 0 | 0, 0 | r016 | `1bcfb87` |
-| Static IR drop, VDD / VSS | <= 2% | 0.078% / 0.070% | r016 | `1bcfb87` |
-| Power, workload run (estimate) | | 66.80 mW | r016 | `1bcfb87` |
-| Cells after synthesis | about 32,000 (ceiling 64,000) | 39,531 | r016 | `1bcfb87` |
-| Standard cells after ECO, without fill and decap | | 57,721, 1.161 mm2 | r016 | `1bcfb87` |
-| Utilization | 53% | 53.0% | r016 | `1bcfb87` |
-| Die and aspect ratio | 1.6 | 2770.08 x 1731.24 um, 1.60006 | r016 | `1bcfb87` |
-| First pass of a tile, worst of the workload run | <= 16,384 cycles | 12,505 cycles | r016 | `1bcfb87` |
-| DRC, kit deck with extra rules | 0 | 0 | r016 | `1bcfb87` |
-| Density, kit deck | global and window rules | Activ 36.38% (min 35%) met; TopMetal2 0% (min 25%) open, `tool:` | r016 | `1bcfb87` |
-| TopMetal2 and TopVia2 left free (own check for TM2.c) | no shape | none | r016 | `1bcfb87` |
-| LVS, equivalence, RTL match, gate-level bench | pass | pass | r016 | `1bcfb87` |
-| Mutants, all / control | 85% / 70% | 100% / 95% | r016 | `1bcfb87` |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% | r016 | `1bcfb87` |
-| Own checks and their bad inputs | pass | pass | r016 | `1bcfb87` |
-| Timing models against flat extracted timing, both with the sign-off derates (5% early and late on cells and nets, the model's as in integration notes 2.1), every figure at every index point and every midpoint between them, three corners | 3% of flat | miss: at the index points every figure within 3%; between them, beyond 3% at slow / typ / fast, setup 3 / 7 / 37, hold 100 / 107 / 62, delays 0 / 0 / 0, output transitions 57 / 148 / 221; worst setup 3.0 ps on -7.6 ps (39.5%, `mbist_bm[1]`, slow), hold 2.0 ps on 0.4 ps (500%, `reg_wdata[12]`, slow), delay 2.9% (`reg_rdata[23]`, fast), transition 37.4 ps (6.6%, `mbist_rdata[7]`, fast) | r020 | `a1c2db6`, judged at `017abd2` |
-| Two abutted instances, setup at slow / hold at fast, with 0.28 ns of neighbour skew | slack >= 0 | +5.534 / +0.010 ns flat, +5.531 / +0.014 ns with the models | r016 | `1bcfb87` |
-| Antenna figures of the LEF view against the final database | every signal pin, within 1e-6 um2 | 370 pins | r016 | `1bcfb87` |
-| Scan shift from the STIL view, SRAM enables under `scan_en`, tied SRAM pins | pass | 8 chains, 56 enables low, 1,307 tied bits | r016 | `1bcfb87` |
-| Power-up and scan-test sequences, RTL and final netlist | tile matches | pass | r016 | `1bcfb87` |
-| Seam DRC of two abutted instances | 0 markers from the seam | 0 | r016 | `1bcfb87` |
+| Setup at slow, func | 9.433 ns, slack >= 0 | +0.174 ns | r021 | `9a8c8ca` |
+| Setup at slow, shift | 40 ns, slack >= 0 | +1.596 ns | r021 | `9a8c8ca` |
+| Hold at fast, both modes | slack >= 0 | +0.070 ns | r021 | `9a8c8ca` |
+| Constrained ports and endpoints, exceptions | pass | pass | r021 | `9a8c8ca` |
+| Clock insertion, slow | <= 2.7 ns | 2.176 ns | r021 | `9a8c8ca` |
+| Clock skew, slow | <= 0.6 ns | 0.384 ns | r021 | `9a8c8ca` |
+| Port-register window, slow | <= 0.4 ns | 0.140 ns | r021 | `9a8c8ca` |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over | r021 | `9a8c8ca` |
+| Global route overflow, routing violations | 0 | 0, 0 | r021 | `9a8c8ca` |
+| Static IR drop, VDD / VSS | <= 2% | 0.088% / 0.068% | r021 | `9a8c8ca` |
+| Power, workload run (estimate) | | 67.02 mW | r021 | `9a8c8ca` |
+| Cells after synthesis | about 32,000 (ceiling 64,000) | 39,531 | r021 | `9a8c8ca` |
+| Standard cells after ECO, without fill and decap | | 60,313, 1.176 mm2, 2,597 of them diodes added by the ECO stage | r021 | `9a8c8ca` |
+| Utilization | 53% | 53.3% | r021 | `9a8c8ca` |
+| Die and aspect ratio | 1.6 | 2770.08 x 1731.24 um, 1.60006 | r021 | `9a8c8ca` |
+| First pass of a tile, worst of the workload run | <= 16,384 cycles | 12,505 cycles | r021 | `9a8c8ca` |
+| DRC, kit deck with extra rules | 0 | 0 | r021 | `9a8c8ca` |
+| Density, kit deck | global and window rules | Activ 36.45% (min 35%) met; TopMetal2 0% (min 25%) open, `tool:` | r021 | `9a8c8ca` |
+| TopMetal2 and TopVia2 left free (own check for TM2.c) | no shape | none | r021 | `9a8c8ca` |
+| LVS, equivalence, RTL match, gate-level bench | pass | pass | r021 | `9a8c8ca` |
+| Mutants, all / control | 85% / 70% | 100% / 95% | r021 | `9a8c8ca` |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% | r021 | `9a8c8ca` |
+| Own checks and their bad inputs | pass | pass | r021 | `9a8c8ca` |
+| Antenna ratios on the final GDS, kit deck with a driver or diode counted only from the layer that joins it (`make antenna-gds-check`) | 0 markers (kit limits, cumulative 200) | 0 | r021 | `9a8c8ca` |
+| Timing models against flat extracted timing, both with the sign-off derates (5% early and late on cells and nets, the model's as in integration notes 2.1), every figure at every index point and every midpoint between them, three corners | 3% of flat | miss: at the index points every figure within 3%; between them, beyond 3% at slow / typ / fast, setup 3 / 5 / 12, hold 109 / 133 / 132, delays 4 / 0 / 2, output transitions 59 / 158 / 220; worst setup 1.9 ps on 2.9 ps (65.5%, `mbist_bm[0]`, slow), hold 1.1 ps on -0.1 ps (1100%, `reg_wdata[12]`, fast), delay 84.7 ps (3.1%, `reg_rdata[12]`, slow), transition 37.4 ps (6.6%, `mbist_rdata[7]`, fast) | r021 | `9a8c8ca` |
+| Two abutted instances, setup at slow / hold at fast, with 0.28 ns of neighbour skew | slack >= 0 | +5.538 / +0.007 ns flat, +5.534 / +0.011 ns with the models | r021 | `9a8c8ca` |
+| Antenna figures of the LEF view against the final database | every signal pin, within 1e-6 um2 | 370 pins | r021 | `9a8c8ca` |
+| Scan shift from the STIL view, SRAM enables under `scan_en`, tied SRAM pins | pass | 8 chains, 56 enables low, 1,307 tied bits | r021 | `9a8c8ca` |
+| Power-up and scan-test sequences, RTL and final netlist | tile matches | pass | r021 | `9a8c8ca` |
+| Seam DRC of two abutted instances | 0 markers from the seam | 0 | r021 | `9a8c8ca` |
 
 The sign-off command's min and max RC corners are the kit's nominal
 extraction scaled by 0.88 and 1.12, so the fast and slow wire figures
-are estimates. Runs r017 (commit da57530) and r020 (commit a1c2db6,
-on a new machine), each a `make signoff` from a clean clone with an
-empty build folder, rebuilt 1.0.1 with every figure that the command
-records equal to r016's, and the same verdict. The row of the timing
-models gives r020's figures as the views check of commit 017abd2 judges
-them, at 3% of flat on every figure; it stands in `signoff/pending`
+are estimates. The row of the timing models stands in `signoff/pending`
 as an unmet own check (`views_check`).
 
-### Release 1.1
+The diodes cost 1.0.2 margin against 1.0.1 (run r020), and every figure
+stays within the specification's limits (`runs/r021_antenna_diodes.rst`,
+section 3): setup at slow fell from +0.342 to +0.174 ns on a new worst
+path, `u_slice_y.u_refine.flight[0]` to the falling-edge register
+`u_slice_y.u_resid_ram.req_q` in half a period, whose last net runs
+377 um along the residual SRAM's pin edge, where the diodes' nets were
+routed again, and now takes 95 fF for 70 fF; clock insertion rose by
+89 ps to 2.176 ns, since the `clk` port net, with its diode, takes 174 fF
+for 134 fF; shift setup fell by 68 ps and the pair's hold margin by
+3 ps, for causes not traced.
 
-Run r020 built release 1.1 on the database of 1.0.1 in the same `make
-signoff`, from the same empty build folder, and judged it with
-`signoff/dabchick_enc_1_1.toml`. The sign-off command gave `SIGNOFF
-OPEN`: 30 checks passed, `frozen`, `rebuilt` and `goals` among them, and
-only the TM2.c `tool:` row is open, as for 1.0.1. The ECO's layout step
-gave the counts of run r019 (commit 54a0002) and the same picture. The
-figures of 1.1 rest on the same estimates as those of 1.0.1. Record:
-`runs/r020_release_1_1.rst`; `runs/signoff.csv` holds the figures that
-the command recorded for both releases in r020. `.ci/run` passed on a clean clone
-of commit d509456 with an empty HOME in 1,773 s.
+### Release 1.1.1
 
-| Target | Limit or goal | 1.0.1 | 1.1 | Run | Commit |
+Run r021 built release 1.1.1 on the database of 1.0.2 in the same `make
+signoff` and judged it with `signoff/dabchick_enc_1_1.toml`; that
+sign-off run was killed for lack of memory once and repeated alone. The
+sign-off command gave `SIGNOFF OPEN`: 30 checks passed, `frozen`,
+`rebuilt` and `goals` among them, and only the TM2.c `tool:` row is
+open, as for 1.0.2. The ECO's diode step found every gate served and
+added none. The figures of 1.1.1 rest on the same estimates as those of
+1.0.2. Record: `runs/r021_antenna_diodes.rst`; `runs/signoff.csv` holds
+the figures that the command recorded for both releases in r021.
+`.ci/run` passed on a clean clone of commit 1483ee6 with an empty HOME
+in 854 s.
+
+| Target | Limit or goal | 1.0.2 | 1.1.1 | Run | Commit |
 |---|---|---|---|---|---|
-| Setup at slow, func / shift | slack >= 0 | +0.342 / +1.664 ns | +0.284 / +1.659 ns | r020 | `a1c2db6` |
-| Hold at fast, both modes | slack >= 0 | +0.071 ns | +0.064 ns | r020 | `a1c2db6` |
-| Clock insertion / skew at slow (clk) | <= 2.7 / 0.6 ns | 2.087 / 0.410 ns | 2.091 / 0.410 ns | r020 | `a1c2db6` |
-| Port-register window (clk) | <= 0.4 ns | 0.144 ns | 0.145 ns | r020 | `a1c2db6` |
-| Clock-pin slew, typical | <= 150 ps | 90.8 ps | 143.6 ps | r020 | `a1c2db6` |
-| Power, workload run (estimate) | | 66.80 mW | 67.01 mW | r020 | `a1c2db6` |
-| Cells after synthesis / placed / registers | | 39,531 / 57,721 / 9,938 | 39,966 / 57,851 / 9,979 | r020 | `a1c2db6` |
-| Ports, pins, pin order, outline, placement against 1.0.1 (`frozen`) | unchanged | | unchanged | r020 | `a1c2db6` |
-| Cells added / removed / moved / resized (goals) | <= 1,400 / 700 / 0 / 20 | | 138 / 15 / 0 / 0 | r020 | `a1c2db6` |
-| Nets rerouted (goal) | <= 400 | | 369 | r020 | `a1c2db6` |
-| DRC, LVS, equivalence, RTL match, gate-level bench | pass | pass, TM2.c open (`tool:`) | pass, TM2.c open (`tool:`) | r020 | `a1c2db6` |
-| Abutted pair, hold margin at 0.28 ns skew, flat / models | slack >= 0 | +0.010 / +0.014 ns | +0.007 / +0.011 ns | r020 | `a1c2db6` |
-| Timing models within 3% of flat, between the index points, setup / hold / delays / transitions beyond 3% at slow, typ, fast | 3% of flat | miss: 3, 7, 37 / 100, 107, 62 / 0, 0, 0 / 57, 148, 221 | miss: 3, 6, 25 / 92, 86, 37 / 0, 0, 0 / 58, 148, 221 | r020 | `a1c2db6`, judged at `017abd2` |
-| Own checks on the ECO's database and GDS | pass | pass | pass | r020 | `a1c2db6` |
+| Setup at slow, func / shift | slack >= 0 | +0.174 / +1.596 ns | +0.174 / +1.596 ns | r021 | `9a8c8ca` |
+| Hold at fast, both modes | slack >= 0 | +0.070 ns | +0.064 ns | r021 | `9a8c8ca` |
+| Clock insertion / skew at slow (clk) | <= 2.7 / 0.6 ns | 2.176 / 0.384 ns | 2.176 / 0.384 ns | r021 | `9a8c8ca` |
+| Port-register window (clk) | <= 0.4 ns | 0.140 ns | 0.141 ns | r021 | `9a8c8ca` |
+| Clock-pin slew, typical | <= 150 ps | 90.3 ps | 123.1 ps | r021 | `9a8c8ca` |
+| Power, workload run (estimate) | | 67.02 mW | 67.22 mW | r021 | `9a8c8ca` |
+| Cells after synthesis / placed / registers | | 39,531 / 60,313 / 9,938 | 39,966 / 60,443 / 9,979 | r021 | `9a8c8ca` |
+| Ports, pins, pin order, outline, placement against 1.0.2 (`frozen`) | unchanged | | unchanged | r021 | `9a8c8ca` |
+| Cells added / removed / moved / resized (goals) | <= 1,400 / 700 / 0 / 20 | | 138 / 15 / 0 / 0 | r021 | `9a8c8ca` |
+| Nets rerouted (goal) | <= 400 | | 371 | r021 | `9a8c8ca` |
+| DRC, LVS, equivalence, RTL match, gate-level bench | pass | pass, TM2.c open (`tool:`) | pass, TM2.c open (`tool:`) | r021 | `9a8c8ca` |
+| Antenna ratios on the final GDS (`make antenna-gds-check`) | 0 markers | 0 | 0 | r021 | `9a8c8ca` |
+| Abutted pair, hold margin at 0.28 ns skew, flat / models | slack >= 0 | +0.007 / +0.011 ns | +0.003 / +0.006 ns | r021 | `9a8c8ca` |
+| Timing models within 3% of flat, between the index points, setup / hold / delays / transitions beyond 3% at slow, typ, fast | 3% of flat | miss: 3, 5, 12 / 109, 133, 132 / 4, 0, 2 / 59, 158, 220 | miss: 3, 4, 12 / 117, 90, 102 / 4, 0, 2 / 59, 158, 220 | r021 | `9a8c8ca` |
+| Own checks on the ECO's database and GDS | pass | pass | pass | r021 | `9a8c8ca` |
 
 The goals are the ECO's own targets, set from the synthesized patch
 before its first layout run (`signoff/dabchick_enc_1_1.toml`). The ECO
@@ -129,14 +145,13 @@ holds every wire that the patch does not need to change, lets swept
 cells of a copied gate's master take that gate in place, and moves new
 cells to free Metal2 (`doc/release.rst`, section 8.1).
 
-The margins of 1.0.1 are not all kept, and all stay within the
-specification's limits: setup at slow lost 58 ps, because the net that
-`_29045_` drives on the worst path gained 9 fF in the ECO's routing and
-the launch clock arrives 9 ps later; clock-pin slew rose by 53 ps to
-143.6 ps, at five new `cfg_clk` flops on an existing leaf 530 to 650 um
-away; hold at fast lost 7 ps on the path whose capture leaf takes two
-new flops; the hold margin of the abutted pair fell by 3 ps, for a cause
-not traced (`runs/r020_release_1_1.rst`, section 4).
+Against 1.0.2, 1.1.1 keeps setup in both modes, and every figure stays
+within the specification's limits: hold at fast is 6 ps lower on the
+path `scan_in[7]` to `u_cfg.reg_rdata[16]`, as in 1.1, clock-pin slew
+reaches 123.1 ps at the new flop `g_error_sync[5].u_error_sync.stage1`,
+and the hold margin of the abutted pair falls by 4 ps, for a cause not
+traced. Against 1.1 (run r020), 1.1.1 has 110 ps less setup at slow, on
+the path of 1.0.2 above, and 20.5 ps less clock-pin slew.
 
 ## Status
 
@@ -171,6 +186,15 @@ Closed:
   figures are held to flat at 3% (open, below).
 - Antenna figures on every signal pin of the LEF view, from the final
   database, checked against it by `make antenna-check` (section 6.1).
+- Antenna diodes on the routed database of both releases
+  (`flow/diodes.tcl`): beside every gate on an input port's net, every
+  SRAM input pin and every gate that an SRAM output drives, with the
+  repair of that stage working to 90% of the kit's cumulative limit.
+  `make antenna-gds-check` runs a stricter copy of the kit's antenna
+  deck on the final GDS, where a driver or diode protects a gate only
+  from the layer that joins them; in run r021 it found no marker on
+  1.0.2 and 1.1.1, and 13 gates over the limit on the GDS of 1.0.1
+  (`doc/release.rst`, section 9). Its bad input fails it in CI.
 - The scan chains as a STIL view, traced from the final netlist and held
   to the flow's chain list. `make scan-sim` runs its test setup and
   shift, and fails if an SRAM enable rises while `scan_en` is high.
@@ -188,7 +212,8 @@ Closed:
   at commit 1bcfb87, judged by run r016 (`doc/release.rst`), each from a
   clean checkout with an empty build folder: `SIGNOFF OPEN`, with only
   the `tool:` row below open. 1.0.1 keeps the routed database of 1.0
-  byte for byte.
+  byte for byte. The GDS of 1.0.1 and 1.1 break the kit's antenna rule
+  at 13 gates, and 1.0.2 and 1.1.1 replace them.
 - Release 1.1 in RTL, model and benches, as `eco/release_1_1.patch` on a
   copy of the sources: the error-cause register, the clear mask and the
   count-out, with the specification, interface and review rows U1 to U4
@@ -204,22 +229,40 @@ Closed:
   free Metal2, repair on the patch's nets, routing of the patch's nets
   with every other wire held (`make bad-eco-splice` shows the DEF splice
   refusing its bad inputs), fill and GDS. Ports, pins, pin order,
-  outline and placement of 1.0.1 are kept (`frozen`), every goal of the
-  ECO is met (369 rerouted nets against 400), and `make signoff` builds
-  and judges both releases from a clean checkout (r020).
+  outline and placement of the base release are kept (`frozen`), every
+  goal of the ECO is met (371 rerouted nets against 400 in run r021),
+  and `make signoff` builds and judges both releases from a clean
+  checkout (r020, r021).
 - Release 1.1, judged by run r020 at commit a1c2db6: `SIGNOFF OPEN`,
   with only the `tool:` row of TM2.c open, as for 1.0.1.
+- Releases 1.0.2 and 1.1.1, built by run r021 at commit 9a8c8ca:
+  `SIGNOFF OPEN` for both, with only the `tool:` row of TM2.c open, and
+  no marker of the GDS antenna check.
 - The own checks and the pair check on the ECO's database and GDS
   (`make checks-1-1`).
 
 Open:
 
-- Release 1.1 keeps every limit but not every margin of 1.0.1: setup at
-  slow lost 58 ps, hold at fast 7 ps, clock-pin slew rose by 53 ps to
-  143.6 ps of 150 ps, and the hold margin between abutted instances fell
-  from 10 to 7 ps (`runs/r020_release_1_1.rst`, section 4). The routed
-  length of the `cfg_clk` leaf behind the slew was not measured, and the
-  causes of the shift-mode and pair losses were not traced.
+- Releases 1.0.2 and 1.1.1 keep every limit but not every margin of
+  1.0.1 and 1.1 (`runs/r021_antenna_diodes.rst`, sections 3 and 4):
+  setup at slow fell to +0.174 ns in 1.0.2 and in 1.1.1 on the
+  path to `u_slice_y.u_resid_ram.req_q`, whose last net the detailed
+  router took around the new diode routes, and clock insertion rose by
+  89 ps with the `clk` port net's diode. The losses in shift-mode setup
+  (68 ps) and in the pair's hold margin, now +0.007 ns flat for 1.0.2
+  and +0.003 ns flat for 1.1.1, were not traced. Of 1.1's own losses against
+  1.0.1 (run r020), the routed length of the `cfg_clk` leaf behind its
+  clock-pin slew was not measured.
+- The legalization of the diodes moved 226 inverters by up to 34 um,
+  222 of them the clock inverters of SRAM pin registers, since the detailed
+  placer may move any cell that is not fixed; holding every other cell
+  in place while the diodes are legalized, as the ECO of 1.1.1 does, was
+  not tried.
+- Each diode goes into the free site nearest its gate, up to 43 um from
+  a port's gate and 59 um from an SRAM pin in run r021, and the router
+  joins it to the net where it chooses; no check holds a diode to join
+  its gate on a given layer. `make antenna-gds-check` judges the result
+  at the kit's limit, with no margin, on each release's final GDS.
 - The crossing of the cause bits is checked for structure by the
   sign-off command and in simulation by the bench; no proof covers the
   read-latency bound of four `cfg_clk` edges.
@@ -230,24 +273,27 @@ Open:
   `make top-layer-check` stands in for it: the final GDS holds no shape
   on TopMetal2 or TopVia2. Because of this row the verdict is
   `SIGNOFF OPEN`, not `SIGNOFF PASS`.
-- The worst setup path (+0.342 ns in 1.0.1, +0.284 ns in 1.1) runs from
-  `coder_write` in the Co slice to the residual buffer's data registers,
-  a select that fans out to 64 data bits along 770 um of the macro edge
-  in half a period.
+- The worst setup path of 1.0.2 (+0.174 ns) runs from
+  `u_slice_y.u_refine.flight[0]` to the residual buffer's request
+  register, which captures on the falling edge beside the SRAM, through
+  a 377 um net along the SRAM's pin edge, in half a period. It is the
+  same path in 1.1.1.
 - The timing models miss the 3% of the statement of work between their
   index points (`signoff/pending`, `views_check`). `make views-check`
   holds every figure, setup, hold, delay and output transition, to 3%
   of flat timing at three corners. At the index points every figure is
-  within 3%; between them, in run r020, 1.0.1's models have setup 3 / 7
-  / 37, hold 100 / 107 / 62, delays 0 / 0 / 0 and output transitions
-  57 / 148 / 221 figures beyond 3% at slow / typ / fast, and 1.1's
-  setup 3 / 6 / 25, hold 92 / 86 / 37, delays 0 / 0 / 0 and output
-  transitions 58 / 148 / 221. The setup and hold misses lie on figures under 150 ps and are
-  at most 4.0 ps off; the worst transition is 37.4 ps (6.6%) off,
-  `mbist_rdata[7]` at 0.96 pF, fast (integration notes, section 6). On
-  the code chain of the abutted pair the models give 25 ps less setup
-  slack at slow than flat, on the safe side, for a cause not traced.
-- The antenna check holds the by-layer figures of 35 side pins only to
+  within 3%; between them, in run r021, 1.0.2's models have setup 3 / 5
+  / 12, hold 109 / 133 / 132, delays 4 / 0 / 2 and output transitions
+  59 / 158 / 220 figures beyond 3% at slow / typ / fast, and 1.1.1's
+  setup 3 / 4 / 12, hold 117 / 90 / 102, delays 4 / 0 / 2 and output
+  transitions 59 / 158 / 220. The setup and hold misses lie on figures
+  of 113 ps at most and are at most 4.2 ps off; the delays beyond 3% are
+  `reg_rdata[12]` falling at 0.96 pF (3.1%); the worst transition is
+  37.4 ps (6.6%) off, `mbist_rdata[7]` at 0.96 pF, fast (integration
+  notes, section 6). On the code chain of the abutted pair the models
+  give 35 ps less setup slack at slow than flat, on the safe side, for
+  a cause not traced.
+- The antenna check holds the by-layer figures of 22 side pins only to
   their sum on the top layer, and no chip-level antenna tool has read
   the LEF view. Only the shift simulation's own parser has read the
   STIL view.
@@ -267,7 +313,11 @@ Open:
   stage then took 27 minutes against 18, and the ECO 24 against 10. A
   whole `make signoff` from an empty build folder took 2 hours 21
   minutes in run r016 (1.0.1 alone) and 6 hours 7 minutes in run r020
-  (both releases, on a new machine, with routing 49 minutes).
+  (both releases, on a new machine, with routing 49 minutes). In run
+  r021, on a faster machine, the flow took 38 minutes to the routed GDS
+  and the ECO stage with the diodes 28; the sign-off of 1.1.1 was killed
+  for lack of memory once, beside the sign-off of 1.0.2 and other runs,
+  and repeated alone.
 
 ## Use
 
@@ -276,11 +326,11 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model self-test, the sign-off command's checks `lock`,
-`design`, `bench`, `mutants` and `coverage` on release 1.0.1 and on the
-patched sources of release 1.1, the bench with its probes,
+`design`, `bench`, `mutants` and `coverage` on the sources of release
+1.0.2 and on the patched sources of release 1.1.1, the bench with its probes,
 the four-state check and the induction proof each on the design and on
-its bad inputs, and the flow through global placement with its
-floorplan and early sign-off checks.
+its bad inputs, the GDS antenna check on its bad input, and the flow
+through global placement with its floorplan and early sign-off checks.
 
 | Target                | What it does                                             |
 |-----------------------|----------------------------------------------------------|
