@@ -63,3 +63,16 @@ bad-antenna-gds-check: $(ANTENNA_GDS_DIR)/strict.drc
 
 OWN_CHECKS_MORE += antenna-gds-check
 OWN_CHECKS_BAD  += antenna-gds-check
+
+# Picture of the diodes in a window of the final GDS, filled in yellow
+# (flow/diode_cells.tcl, flow/eco_image.py). The default window holds the
+# pin edge of the Co coefficient buffer.
+DIODE_WINDOW ?= 1240 300 1520 470
+.PHONY: diode-image
+diode-image:
+	mkdir -p $(ANTENNA_GDS_DIR)
+	DIODE_DATABASE=$(ECO_RESULTS)/6_final.odb DIODE_WINDOW="$(DIODE_WINDOW)" \
+	DIODE_CELLS=$(ANTENNA_GDS_DIR)/diode_cells.txt \
+	  openroad -threads 1 -no_init -no_splash -exit flow/diode_cells.tcl
+	FLOW_GDS=$(ANTENNA_GDS) ECO_CELLS=$(ANTENNA_GDS_DIR)/diode_cells.txt ECO_IMAGE_MARGIN=10 \
+	FLOW_IMAGE=$(ANTENNA_GDS_DIR)/diodes.png klayout -b -r flow/eco_image.py

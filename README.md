@@ -38,6 +38,13 @@ which both pass (`doc/release.rst`, section 9). Both stand at `SIGNOFF
 OPEN`, open on one TopMetal2 density rule alone, which the chip judges
 (run r021, below).
 
+<img src="runs/diodes_r021.png" alt="Diodes above the pin edge of the Co coefficient buffer" width="640">
+
+The routed GDS of release 1.0.2 (run r021) from x = 1240 to 1520 um and
+y = 300 to 470 um, with the pin edge of the Co coefficient buffer at the
+bottom: 126 antenna diodes filled in yellow, 125 of them placed by
+`flow/diodes.tcl` and one by the router's repair (`make diode-image`).
+
 <img src="runs/eco_1_1_area_r019.png" alt="Area changed by the ECO of release 1.1" width="480">
 
 The routed GDS of release 1.1 around the densest cluster of new cells,
@@ -358,6 +365,7 @@ through global placement with its floorplan and early sign-off checks.
 | `make abutment-check` | two instances of the final GDS edge to edge, DRC across the seam |
 | `make top-layer-check`| the final GDS holds no shape on TopMetal2 or TopVia2, the chip's layers |
 | `make antenna-gds-check` | a stricter copy of the kit's antenna deck on the final GDS, where a driver or diode protects a gate only from the layer that joins them |
+| `make diode-image`    | picture of the antenna diodes in a window of the final GDS |
 | `make signoff`        | rebuilds what changed to GDS for both releases, runs `signoff` on each and beside it the views check, the own checks and their bad inputs |
 | `make eco-source`     | applies `eco/release_1_1.patch` to a copy of the sources in `build/eco/source` |
 | `make eco-synth`, `eco-patch`, `eco-layout` | the ECO of release 1.1: synthesis of the patched RTL, the proved patch, placement, repair, routing, fill and GDS |
