@@ -126,7 +126,7 @@ added none. The figures of 1.1.1 rest on the same estimates as those of
 1.0.2. Record: `runs/r021_antenna_diodes.rst`; `runs/signoff.csv` holds
 the figures that the command recorded for both releases in r021.
 `.ci/run` passed on a clean clone of commit 1483ee6 with an empty HOME
-in 854 s.
+in 854 s, and on one of commit b19e532 in 825 s.
 
 | Target | Limit or goal | 1.0.2 | 1.1.1 | Run | Commit |
 |---|---|---|---|---|---|
